@@ -16,10 +16,15 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+if {$level eq "ktex_top"} {
+    source flow/ktex_top/partition_clock.tcl
+    set partition_pins [detach_partition_clocks $block]
+}
+
 # CLOCK TREE
 set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_trunk_layers -]
 repair_clock_inverters
-# The clock gates and partitions form the macro tree. One wide cluster for them keeps that tree shallow.
+# The clock gates form the macro tree. One wide cluster for them keeps that tree shallow.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -105,7 +110,17 @@ foreach net_name $memory_nets {
     assign_ndr -ndr memory_clock -net $net_name
 }
 
-# The SRAMs' buffers may stand far from the net that now feeds them.
+# PARTITIONS ONTO THE SPINE
+# The partitions hang from the port buffer's net, the earliest point of the tree.
+if {$level eq "ktex_top"} {
+    set clock_source [$block findNet clk]
+    if {$clock_port_buffer ne ""} {
+        set clock_source [[[[lindex [$clock_source getITerms] 0] getInst] findITerm Y] getNet]
+    }
+    attach_partition_clocks $block $partition_pins $clock_source $clock_leaf_buffer
+}
+
+# The SRAMs' and partitions' buffers may stand far from the net that now feeds them.
 repair_clock_nets
 
 # PROPAGATED CONSTRAINTS
@@ -164,6 +179,7 @@ while 1 {
 }
 read_constraints
 estimate_parasitics -placement
+if {$level eq "ktex_top"} { report_partition_clocks $partition_pins $build/ktex_pixel/ktex_pixel_slow.lib }
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -177,6 +193,7 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 # HOLD REPAIR
 # Scan shift paths share the tree, so the shift multiplexers are released for the hold repair.
 unset_case_analysis [get_ports scan_en]
+if {[info exists hold_buffer_cells]} { unset_dont_use [get_lib_cells $hold_buffer_cells] }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 

@@ -72,7 +72,7 @@ $(KTEX_ROOT)/doc/img/$(1)_placed.png: $(KTEX_BUILD)/$(1)/5_place.odb $(KTEX_ROOT
 
 # Stages from the clock tree on load the slow and fast corners together, for setup and hold repair.
 $(KTEX_BUILD)/$(1)/6_cts.odb: $(KTEX_BUILD)/$(1)/5_place.odb $(KTEX_ROOT)/flow/cts.tcl \
-		$(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
+		$(wildcard $(KTEX_ROOT)/flow/$(1)/partition_clock.tcl) $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),6_cts,flow/cts.tcl,KTEX_CORNER="SS FF")
 
 $(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/6_cts.odb $(KTEX_ROOT)/flow/route.tcl \

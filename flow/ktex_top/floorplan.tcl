@@ -20,7 +20,8 @@ set channel $plain_channel
 set site_width 0.054
 set row_height 0.27
 set margin [expr {4 * $row_height}]
-set width [expr {ceil(($west_strip + 2 * $partition_width + $channel + $east_strip) / $site_width) * $site_width}]
+# The core width is rounded down to the site grid, so the east strip stays within the 12 um channel limit.
+set width [expr {floor(($west_strip + 2 * $partition_width + $channel + $east_strip) / $site_width) * $site_width}]
 set height [expr {ceil((2 * $partition_height + $spine) / $row_height) * $row_height}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]

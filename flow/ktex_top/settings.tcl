@@ -26,8 +26,10 @@ set clock_memory_levels 3
 set clock_skew_target 20e-12
 set delay_buffer_step 20e-12
 set hold_margin 10
-# The top takes its partitions at their own latency and needs more hold buffers than the default share.
 set hold_buffer_percent 40
+# Scan paths between the gated branches need most of the top's hold delay. The kit's hold buffers
+# give about twice a BUFx2's delay for their area, so they are released for the hold repair alone.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 set routing_adjustments {M2-M5 0.20 M6-M7 0.10}
