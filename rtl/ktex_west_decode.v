@@ -29,17 +29,16 @@ module ktex_west_decode (
     wire         commit_in;
     wire         data_in;
     wire [655:0] pixel_in;
-    wire [35:0]  reserved_in;
     wire         shared_clk;
     wire         quad_clk;
-    wire         reserved_clk;
+    wire         palette_clk;
     wire         pending_enable;
     wire         pending_clk;
 
     reg          format_valid;
     reg  [483:0] shared_q;                // pixels 0 and 1, pixel 2 up to U
     reg  [171:0] quad_q;                  // V of pixel 2, pixel 3
-    reg  [35:0]  reserved_q;              // reserved offset bits of pixels 0 to 2
+    reg  [519:0] palette_q;               // west_data[519:0] of the last palette-data beat
 
     // BEAT DECODE
     assign beat_taken = west_valid & rst_n;
@@ -71,12 +70,6 @@ module ktex_west_decode (
             end
             assign pixel_in[164*p+148 +: 16] = west_data[176*p+160 +: 16];
         end
-
-        for (p = 0; p < 3; p = p + 1) begin : g_reserved_in
-            for (t = 0; t < 4; t = t + 1) begin : g_tap
-                assign reserved_in[12*p+3*t +: 3] = west_data[176*p+128+8*t+5 +: 3];
-            end
-        end
     endgenerate
 
     // WEST DATA REGISTER
@@ -94,11 +87,13 @@ module ktex_west_decode (
         .gated_clk   (quad_clk)
     );
 
-    ktex_clock_gate u_gate_reserved (
+    // A palette-data beat has a register of its own, placed beside the store. Taken from the
+    // pixel registers, the store's write data crossed the partitions' inputs and missed 909 ps.
+    ktex_clock_gate u_gate_palette (
         .clk         (clk),
         .enable      (palette_in),
         .test_enable (scan_en),
-        .gated_clk   (reserved_clk)
+        .gated_clk   (palette_clk)
     );
 
     always @(posedge shared_clk) begin
@@ -109,28 +104,15 @@ module ktex_west_decode (
         quad_q <= pixel_in[655:484];
     end
 
-    always @(posedge reserved_clk) begin
-        reserved_q <= reserved_in;
+    always @(posedge palette_clk) begin
+        palette_q <= west_data[519:0];
     end
 
     assign pixel_data = {quad_q, shared_q};
 
     // PALETTE BEAT
-    generate
-        for (p = 0; p < 3; p = p + 1) begin : g_palette_beat
-            for (t = 0; t < 4; t = t + 1) begin : g_tap
-                assign palette_beat[176*p+32*t +: 32] = pixel_data[164*p+32*t +: 32];
-                assign palette_beat[176*p+128+8*t +: 5] = pixel_data[164*p+128+5*t +: 5];
-                assign palette_beat[176*p+128+8*t+5 +: 3] = reserved_q[12*p+3*t +: 3];
-            end
-        end
-
-        for (p = 0; p < 2; p = p + 1) begin : g_palette_uv
-            assign palette_beat[176*p+160 +: 16] = pixel_data[164*p+148 +: 16];
-        end
-    endgenerate
-
-    assign palette_beat[519:512] = pixel_data[476 +: 8];
+    // The beat's fields sit at their west_data positions, reserved offset bits included.
+    assign palette_beat = palette_q;
 
     // PENDING CONFIGURATION
     assign pending_enable = format_valid | ~rst_n;
