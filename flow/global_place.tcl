@@ -13,6 +13,9 @@ global_placement -density $place_density -skip_io
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# The top's pins are placed again beside the cells that they drive, inside their regions.
+if {[file exists flow/$level/pins.tcl]} { source flow/$level/pins.tcl }
+
 # TIMING-DRIVEN PASS
 global_placement -density $place_density -timing_driven -routability_driven -skip_io
 

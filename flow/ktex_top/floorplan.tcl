@@ -80,16 +80,7 @@ foreach name $store place $places {
     puts "floorplan: $name at $x $y $orientation"
 }
 
-# PINS
-# The quad bus, clock, reset and scan inputs enter on the west edge, the clock and reset at the
-# spine. Results and scan outputs leave on the east edge.
-set spine_low [expr {$margin + $partition_height}]
-set spine_high [expr {$spine_low + $spine}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en}] \
-    -region "left:[expr {$spine_low + 15}]-[expr {$spine_high - 15}]"
-set_io_pin_constraint -pin_names [get_ports {west_valid west_type[*] west_data[*] scan_in[*]}] -region "left:*"
-set_io_pin_constraint -pin_names [get_ports {east_valid east_data[*] scan_out[*]}] -region "right:*"
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
+source flow/ktex_top/pins.tcl
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
