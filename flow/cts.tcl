@@ -16,8 +16,11 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# At the top the store macros and partitions get branches of their own after the tree is built.
 if {$level eq "ktex_top"} {
-    source flow/ktex_top/partition_clock.tcl
+    source flow/ktex_top/clock_branches.tcl
+    set store_pins [lmap {pin net_name} $memory_clocks {set pin}]
+    set memory_clocks {}
     set partition_pins [detach_partition_clocks $block]
 }
 
@@ -110,13 +113,15 @@ foreach net_name $memory_nets {
     assign_ndr -ndr memory_clock -net $net_name
 }
 
-# PARTITIONS ONTO THE SPINE
-# The partitions hang from the port buffer's net, the earliest point of the tree.
+# STORE AND PARTITION BRANCHES
+# Both hang from the port buffer's net, the earliest point of the tree.
 if {$level eq "ktex_top"} {
     set clock_source [$block findNet clk]
     if {$clock_port_buffer ne ""} {
         set clock_source [[[[lindex [$clock_source getITerms] 0] getInst] findITerm Y] getNet]
     }
+    attach_store_clocks $block $store_pins $clock_source $clock_leaf_buffer
+    foreach pin $store_pins { assign_ndr -ndr memory_clock -net [[$pin getNet] getName] }
     attach_partition_clocks $block $partition_pins $clock_source $clock_leaf_buffer
 }
 
@@ -179,7 +184,23 @@ while 1 {
 }
 read_constraints
 estimate_parasitics -placement
-if {$level eq "ktex_top"} { report_partition_clocks $partition_pins $build/ktex_pixel/ktex_pixel_slow.lib }
+
+# BRANCH DELAYS
+# The partitions' registers are brought to the mean of the top's registers and the store's clock
+# pins to a lead before it.
+if {$level eq "ktex_top"} {
+    set partition_delay [partition_insertion $build/ktex_pixel/ktex_pixel_slow.lib]
+    set mean [register_mean $block]
+    delay_branch $block clkbuf_partition_centre [lmap pin $partition_pins {string cat [[$pin getInst] getName] /clk}] \
+        $partition_delay $mean $clock_delay_buffer
+    foreach pin $store_pins {
+        delay_branch $block [[[[$pin getNet] getFirstOutput] getInst] getName] [list "[[$pin getInst] getName]/clk"] \
+            0.0 [expr {$mean - $store_clock_lead}] $clock_delay_buffer
+    }
+    read_constraints
+    estimate_parasitics -placement
+    report_partition_clocks $partition_pins $build/ktex_pixel/ktex_pixel_slow.lib
+}
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -198,8 +219,21 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
+# The hold buffers load the scan enable tree too, so its case analysis is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $legal_displacement
+
+# The top's west strip is full, so legalizing moves new buffers far enough to break transitions.
+# One more repair and legalization catch those.
+if {$level eq "ktex_top"} {
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement -max_displacement $legal_displacement
+}
 optimize_mirroring
 check_placement -verbose
 

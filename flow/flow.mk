@@ -53,14 +53,14 @@ $$($(1)_NETLIST): $(KTEX_RTL_FILES) $(KTEX_ROOT)/flow/$(1)/config.mk
 	  $$@
 
 $(KTEX_BUILD)/$(1)/2_floorplan.odb: $$($(1)_NETLIST) $(KTEX_ROOT)/flow/$(1)/floorplan.tcl \
-		$(KTEX_ROOT)/flow/scan_replace.tcl $$($(1)_COMMON)
+		$(wildcard $(KTEX_ROOT)/flow/$(1)/pins.tcl) $(KTEX_ROOT)/flow/scan_replace.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),2_floorplan,flow/$(1)/floorplan.tcl)
 
 $(KTEX_BUILD)/$(1)/3_pdn.odb: $(KTEX_BUILD)/$(1)/2_floorplan.odb $(KTEX_ROOT)/flow/$(1)/pdn.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),3_pdn,flow/$(1)/pdn.tcl)
 
 $(KTEX_BUILD)/$(1)/4_gpl.odb: $(KTEX_BUILD)/$(1)/3_pdn.odb $(KTEX_ROOT)/flow/global_place.tcl \
-		$(KTEX_ROOT)/flow/scan_stitch.tcl $$($(1)_COMMON)
+		$(wildcard $(KTEX_ROOT)/flow/$(1)/pins.tcl) $(KTEX_ROOT)/flow/scan_stitch.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),4_gpl,flow/global_place.tcl)
 
 $(KTEX_BUILD)/$(1)/5_place.odb: $(KTEX_BUILD)/$(1)/4_gpl.odb $(KTEX_ROOT)/flow/place.tcl $$($(1)_COMMON)
@@ -72,7 +72,7 @@ $(KTEX_ROOT)/doc/img/$(1)_placed.png: $(KTEX_BUILD)/$(1)/5_place.odb $(KTEX_ROOT
 
 # Stages from the clock tree on load the slow and fast corners together, for setup and hold repair.
 $(KTEX_BUILD)/$(1)/6_cts.odb: $(KTEX_BUILD)/$(1)/5_place.odb $(KTEX_ROOT)/flow/cts.tcl \
-		$(wildcard $(KTEX_ROOT)/flow/$(1)/partition_clock.tcl) $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
+		$(wildcard $(KTEX_ROOT)/flow/$(1)/clock_branches.tcl) $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),6_cts,flow/cts.tcl,KTEX_CORNER="SS FF")
 
 $(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/6_cts.odb $(KTEX_ROOT)/flow/route.tcl \

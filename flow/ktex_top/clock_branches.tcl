@@ -64,20 +64,66 @@ proc partition_insertion {library} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Late arrivals at the slow corner.
-proc report_partition_clocks {pins library} {
-    set insertion [partition_insertion $library]
+# STORE CLOCKS
+# The store macros hold every input for 50 ps. Each macro's clock pin gets a buffer beside it, fed
+# from the clock port's buffer, and delay buffers are added ahead of that buffer until the pin is
+# clocked a set lead before the mean of the top's registers. The palette register beside the store
+# drives the write data over a short path that can give up the lead, and the write data then
+# needs no hold buffers.
+proc attach_store_clocks {block pins source cell} {
+    set index 0
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set net [place_clock_buffer $block $cell clkbuf_store_$index [expr {[$box xCenter] / 1000.0}] \
+            [expr {[$box yCenter] / 1000.0}] $source clknet_store_$index]
+        $pin connect $net
+        incr index
+    }
+}
+
+# BRANCH DELAY
+# Delay buffers go ahead of a branch's buffer while the branch's latest sink arrives more than
+# half a buffer's delay early. Arrivals are late ones at the slow corner.
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc register_mean {block} {
     set sum 0.0
     set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
-        set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+        set sum [expr {$sum + [pin_arrival [$inst getName]/CLK]}]
         incr count
     }
-    puts [format "cts: top registers at %.1f ps on average" [expr {$sum / $count}]]
+    return [expr {$sum / $count}]
+}
+
+proc delay_branch {block buffer_name sink_names offset target cell} {
+    set index 0
+    while 1 {
+        estimate_parasitics -placement
+        set arrival [tcl::mathfunc::max {*}[lmap name $sink_names {pin_arrival $name}]]
+        set arrival [expr {$arrival + $offset}]
+        if {$arrival >= $target - 8.0 || $index >= 12} break
+        set buffer [$block findInst $buffer_name]
+        set input [$buffer findITerm A]
+        set box [$buffer getBBox]
+        set net [place_clock_buffer $block $cell ${buffer_name}_delay$index [expr {[$box xMin] / 1000.0}] \
+            [expr {[$box yMin] / 1000.0}] [$input getNet] clknet_${buffer_name}_delay$index]
+        $input disconnect
+        $input connect $net
+        incr index
+    }
+    puts [format "cts: %s at %.1f ps with %d delay buffers, target %.1f ps" $buffer_name $arrival $index $target]
+}
+
+proc report_partition_clocks {pins library} {
+    set insertion [partition_insertion $library]
+    puts [format "cts: top registers at %.1f ps on average" [register_mean [ord::get_db_block]]]
     foreach pin $pins {
         set name "[[$pin getInst] getName]/clk"
-        set arrival [get_property [get_pins $name] arrival_max_rise]
+        set arrival [pin_arrival $name]
         puts [format "cts: %s at %.1f ps, its registers at %.1f ps on average" $name $arrival [expr {$arrival + $insertion}]]
     }
 }

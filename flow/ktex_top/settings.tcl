@@ -1,6 +1,8 @@
 set place_density 0.80
 set top_routing_layer M7
 set scan_chains 4
+# Every chain ends on flops within this distance of the east edge (um), beside the scan outputs.
+set scan_tail_width 20.0
 set macro_halo 2.0
 set plain_channel 10.0
 set legal_displacement {150 90}
@@ -21,8 +23,10 @@ set clock_cluster_diameter 50
 set clock_tree_options {-distance_between_buffers 60}
 set clock_macro_cluster_size 8
 set clock_macro_cluster_diameter 60
-# The stores stand about 100 um from their registers, so their buffers start one level higher than in a partition.
-set clock_memory_levels 3
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+# The store's clock pins lead the registers by this much at SS (ps), about 40 ps at FF, against
+# the macros' 50 ps input hold.
+set store_clock_lead 60.0
 set clock_skew_target 20e-12
 set delay_buffer_step 20e-12
 set hold_margin 10
