@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS := 4
 OUT := build/signoff
 
-.PHONY: all model bench mutants early ci signoff views clean
+.PHONY: all model bench mutants early ci signoff views clean $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
 
 all: place-pixel place-top
 
@@ -32,10 +32,20 @@ ci: model bench mutants early check-pixel
 
 # SIGN-OFF
 # Every level is judged and every own check runs, and the target fails if any of them failed.
-signoff: flow-all
+# A level's verdict is kept in a file, so that the partition's run can go on beside the top's
+# flow and a miss does not stop the runs after it. The top's run reads the partition's.
+$(OUT)/ktex_pixel.status: final-pixel views-pixel
+	mkdir -p $(OUT)
+	$(SIGNOFF) run signoff/ktex_pixel.toml -j $(SIGNOFF_THREADS); echo $$? > $@
+
+$(OUT)/ktex_top.status: final-top views-top $(OUT)/ktex_pixel.status
+	$(SIGNOFF) run signoff/ktex_top.toml -j $(SIGNOFF_THREADS); echo $$? > $@
+
+signoff: $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
 	status=0; \
-	$(SIGNOFF) run signoff/ktex_pixel.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/ktex_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	for level in ktex_pixel ktex_top; do \
+	  if [ "$$(cat $(OUT)/$$level.status)" != 0 ]; then echo "signoff: $$level not signed off"; status=1; fi; \
+	done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
