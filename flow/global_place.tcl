@@ -6,6 +6,8 @@ read_constraints
 set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_leaf_layers -]
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
+if {[file exists flow/$level/regions.tcl]} { source flow/$level/regions.tcl }
+
 # FIRST PASS
 # Wire length alone is enough to place the flops for stitching.
 global_placement -density $place_density -skip_io

@@ -38,23 +38,13 @@ if {$chains == 0 || $chains != [llength $outputs]} {
 # Flops are split into horizontal bands of equal count, one chain each, and each band is walked
 # west to east in 5 um columns, snaking up and down, so every chain starts at its scan_in near the
 # pixel pins and ends near the result pins.
-# At the top the south band has no flop near the east edge, so its chain would end in the west
-# strip and its scan output would cross the die. The flops of the east strip are kept back and
-# shared out as the chains' tails, in the same south-to-north order.
-set tail_x [expr {[info exists scan_tail_width] ? [[$block getCoreArea] xMax] - $scan_tail_width * [$block getDbUnitsPerMicron] : ""}]
 set flops {}
-set tails {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    if {$tail_x ne "" && $x >= $tail_x} {
-        lappend tails [list $inst $x $y]
-    } else {
-        lappend flops [list $inst $x $y]
-    }
+    lappend flops [list $inst $x $y]
 }
 set flops [lsort -integer -index 2 $flops]
-set tails [lsort -integer -index 2 $tails]
 set count [llength $flops]
 set column [expr {5 * [$block getDbUnitsPerMicron]}]
 
@@ -70,11 +60,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend band [list $inst $index $key]
     }
     set band [lsort -integer -index 1 [lsort -integer -index 2 $band]]
-    set first [expr {$chain * [llength $tails] / $chains}]
-    set last [expr {($chain + 1) * [llength $tails] / $chains - 1}]
-    foreach flop [lsort -integer -index 1 [lrange $tails $first $last]] {
-        lappend band [list [lindex $flop 0] 0 0]
-    }
     set longest [expr {max($longest, [llength $band])}]
 
     # STITCH

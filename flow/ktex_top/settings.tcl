@@ -1,8 +1,6 @@
 set place_density 0.80
 set top_routing_layer M7
 set scan_chains 4
-# Every chain ends on flops within this distance of the east edge (um), beside the scan outputs.
-set scan_tail_width 20.0
 set macro_halo 2.0
 set plain_channel 10.0
 set legal_displacement {150 90}
