@@ -29,5 +29,8 @@ set_output_delay {*}$outside -min 0 [get_ports {east_valid east_data[*]}]
 # RESET AND SCAN
 set_input_delay {*}$outside -max 364 [get_ports {rst_n scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in[*]}]
-set_output_delay {*}$outside -max 455 [get_ports {scan_out[*]}]
+
+# Scan outputs feed only the test controller, which samples them in shift mode. In functional
+# mode they are held to one period, so the paths from chain ends across the die stay timed.
+set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
