@@ -158,6 +158,8 @@ Every macro sits behind a wrapper (``ktex_sram_256x128``, ``ktex_sram_256x32``).
 
 The store's single port makes one access an edge. The load reads one 512-bit row (16 entries) every 16 cycles into a broadcast buffer, and a palette-data write that meets a row read is held for one cycle. The cache sends at most 15 palette-data beats in any 16 cycles, so that a held write always drains before the next row read.
 
+A palette-data beat is captured in a 520-bit register of its own (``palette_q`` in ``ktex_west_decode``), behind a clock gate enabled by palette-data beats. Its fields keep their ``west_data`` positions. In the first top layouts the store's write data came from the pixel registers, which the placer pulls toward the partitions' inputs on the spine, and the write path from the held-write select to the store's ``wd_in`` missed by 92 ps after routing (run T6). The store's own register sits in the west strip beside the pins and the macros.
+
 PALETTE_COPIES
 ~~~~~~~~~~~~~~
 
@@ -250,7 +252,7 @@ The top's width is the 52 um west strip, two partitions, one 10 um plain channel
 Top
 ~~~
 
-The 704 input pins are spread over the west edge. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
+The west inputs are placed by group. The palette slices of ``west_data`` (bits 0 to 255 for the north store pair, 256 to 511 for the south pair) enter along their store pair, so that the palette register and the store's write multiplexers stay in the west strip's corners. The remaining inputs enter at the spine, the clock, reset and scan enable in its middle. Inside its region each pin is placed again after the first placement pass, beside the cells that it drives. Results and scan outputs leave on the east edge. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
 
 Spine tracks. About 730 nets cross the spine's west end: four pixel buses of 166 nets, the 45-net broadcast, scan and reset. The horizontal layers in the spine are M4 (48 nm pitch) and M6 (64 nm pitch):
 
@@ -292,6 +294,12 @@ The top's clock enters on the west edge at the spine. Its trunk runs on M6 along
      - 30 ps
    * - insertion delay from the top's port to any register
      - 350 ps
+
+The partitions' clock pins are not left to the tree builder. On its macro tree they sat with the top's clock gates, and the builder delayed the gates by the partitions' internal insertion (about 190 ps at SS), which put the top's registers about 90 ps after the partitions' registers and called for 3,141 hold buffers (run T5). The pins are taken off before the tree is built and get a tree of their own afterwards: a buffer at the spine's centre, fed from the clock port's buffer, drives one buffer above each partition column, and each of those drives the two clock pins of its column. The four pins are then clocked within 1 ps of each other, and a partition's registers land near the mean arrival of the top's registers (run T6).
+
+The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean.
+
+Hold repair at the top uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the flow otherwise keeps out with the other fractional-drive cells. About 700 west inputs, with a minimum input delay of 0, and the scan paths between gated branches need most of the hold delay, and these cells give it in about half the cells that ``BUFx2`` would take.
 
 Each stage's data registers sit behind a clock gate (``ktex_clock_gate``, the kit's integrated clock gate with ``scan_en`` on its test enable), enabled by the valid that enters the stage. The idle half of the macro address register is enabled by the broadcast valid and its active half by the quad valid, because it carries broadcast addresses in cycles without quads.
 

@@ -127,3 +127,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - 12,097 (13,067)
      - ``t3_top_clock.rst``
+   * - T6
+     - ktex_top
+     - 62e1b6e (its flow change, run before the commit on the T5 placement)
+     - clock tree, detailed route, extraction, on the routed partition's views
+     - -92.2 (routed, extracted)
+     - -632
+     - -3.4 (FF)
+     - none
+     - 0
+     - 15,141 (17.1% SLVT)
+     - ``t6_top_partition_clock.rst``
