@@ -1,4 +1,4 @@
-set utilization 0.54
+set utilization 0.505
 set place_density 0.68
 set top_routing_layer M6
 set scan_chains 4
