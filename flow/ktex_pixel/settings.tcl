@@ -4,6 +4,9 @@ set top_routing_layer M6
 set scan_chains 4
 set macro_halo 2.0
 set legal_displacement {150 90}
+# Routed data nets of run P3 reached 1.27 times the transition that placement had estimated, so
+# repair aims at three quarters of the 90 ps limit.
+set slew_margin 25
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_SL
