@@ -66,6 +66,7 @@ proc ungated_registers {net} {
 
 set index 0
 set memory_nets {}
+set memory_parents {}
 foreach {pin net_name} $memory_clocks {
     set pin_x [[$pin getBBox] xCenter]
     set pin_y [[$pin getBBox] yCenter]
@@ -93,11 +94,98 @@ foreach {pin net_name} $memory_clocks {
     insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins $macro_name/clk] -location $location \
         -buffer_name clkbuf_memory_$index -net_name clknet_memory_$index
     lappend memory_nets [[$pin getNet] getName]
+    dict lappend memory_parents [$parent getName] [[$pin getNet] getFirstOutput]
     incr index
     puts "cts: $macro_name from $net_name to a buffer on [$parent getName], register [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
-# Each SRAM's clock pin lies about 40 um up its pin channel, where no row is. Its net is routed
+# MEMORY BRANCHES
+# In the partition the SRAMs' buffers stand in the clock pin rows at the top of the channels, up
+# to 120 um apart and 50 um above the net that feeds them. They are buffered in groups of four,
+# west to east, and the group buffers again, until one buffer drives the branch.
+if {$level eq "ktex_pixel"} {
+    dict for {parent_name outputs} $memory_parents {
+        set inputs {}
+        foreach output $outputs {
+            set input [[$output getInst] findITerm A]
+            lappend inputs [list $input [expr {[[$input getBBox] xCenter] / 1000.0}] [expr {[[$input getBBox] yCenter] / 1000.0}]]
+        }
+        while {[llength $inputs] > 1} {
+            set inputs [lsort -real -index 1 $inputs]
+            set drivers {}
+            for {set first 0} {$first < [llength $inputs]} {incr first 4} {
+                set group [lrange $inputs $first [expr {$first + 3}]]
+                set loads {}
+                set x 0.0
+                set y 0.0
+                foreach entry $group {
+                    lassign $entry input input_x input_y
+                    lappend loads [$input getName]
+                    set x [expr {$x + $input_x / [llength $group]}]
+                    set y [expr {$y + $input_y / [llength $group]}]
+                }
+                insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [get_pins $loads] -location [list $x $y] \
+                    -buffer_name clkbuf_memory_branch -net_name clknet_memory_branch
+                set buffer [[[[lindex $group 0 0] getNet] getFirstOutput] getInst]
+                lappend drivers [list [$buffer findITerm A] $x $y]
+                puts "cts: [llength $loads] SRAM clock loads on $parent_name behind one buffer at [format "%.1f %.1f" $x $y]"
+            }
+            set inputs $drivers
+        }
+    }
+
+    # Each buffer takes the free site in the clock pin rows nearest to where it was asked for, with
+    # the trunk cells' padding to the taps and its neighbours, and is fixed there. The rows' blockage
+    # is then cut back to the free sites around the buffers.
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_memory_* [$inst getName]]} continue
+        lassign [$inst getLocation] want_x want_y
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        set best_distance 1e30
+        foreach row [$block getRows] {
+            if {![string match clock_row_* [$row getName]]} continue
+            set row_box [$row getBBox]
+            set site_width [[$row getSite] getWidth]
+            set clearance [expr {$trunk_padding * $site_width}]
+            set first [expr {[$row_box xMin] + 2 * $site_width + $clearance}]
+            set last [expr {[$row_box xMax] - 2 * $site_width - $clearance - $width}]
+            for {set x $first} {$x <= $last} {incr x $site_width} {
+                set distance [expr {abs($x - $want_x) + abs([$row_box yMin] - $want_y)}]
+                if {$distance >= $best_distance} continue
+                set free 1
+                foreach box $taken {
+                    lassign $box x0 y0 x1
+                    if {$y0 == [$row_box yMin] && $x < $x1 + 2 * $clearance && $x0 < $x + $width + 2 * $clearance} { set free 0; break }
+                }
+                if {$free} {
+                    set best [list $x [$row_box yMin] [$row getOrient]]
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best eq ""} { error "cts: no free site in the clock pin rows for [$inst getName]" }
+        lassign $best x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend taken [list $x $y [expr {$x + $width}] [expr {$y + [[$inst getMaster] getHeight]}]]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        odb::dbBlockage_destroy $blockage
+        foreach hole $taken {
+            set remaining {}
+            foreach piece $pieces { lappend remaining {*}[subtract_box $piece $hole] }
+            set pieces $remaining
+        }
+        foreach piece $pieces { odb::dbBlockage_create $block {*}$piece }
+    }
+}
+
+# An SRAM's clock pin may lie far from the nearest row, as at the top level. Its net is routed
 # three tracks wide to keep the pin's transition under the clock limit.
 create_ndr -name memory_clock -width {M2 0.054 M3 0.072 M4 0.072 M5 0.072 M6 0.096} \
     -spacing {M2 0.036 M3 0.048 M4 0.048 M5 0.048 M6 0.064}

@@ -50,3 +50,19 @@ proc read_constraints {{mode func}} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer [lindex $::ktex_clock_trunk_layers 0]
 }
+
+# BOX SUBTRACTION
+# The pieces of a box {x0 y0 x1 y1} that lie outside a hole.
+proc subtract_box {box hole} {
+    lassign $box x0 y0 x1 y1
+    lassign $hole hx0 hy0 hx1 hy1
+    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} { return [list $box] }
+    set pieces {}
+    if {$hx0 > $x0} { lappend pieces [list $x0 $y0 $hx0 $y1] }
+    if {$hx1 < $x1} { lappend pieces [list $hx1 $y0 $x1 $y1] }
+    set middle_x0 [expr {max($x0, $hx0)}]
+    set middle_x1 [expr {min($x1, $hx1)}]
+    if {$hy0 > $y0} { lappend pieces [list $middle_x0 $y0 $middle_x1 $hy0] }
+    if {$hy1 < $y1} { lappend pieces [list $middle_x0 $hy1 $middle_x1 $y1] }
+    return $pieces
+}

@@ -150,6 +150,41 @@ set halo_x [expr {max($channel, $back_gap) / 2.0 + 0.5}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $macro_halo
 
+# CLOCK PIN ROWS
+# An SRAM's clock pin lies 0.6 um below the core's top edge, 40 um above the last full row.
+# Short rows at the top of each pin channel, clear of the macro halo and with a tap at each end,
+# let the SRAMs' clock buffers stand beside their pins. A placement blockage keeps logic out of
+# them, since it would sit 40 um from its drivers, and the clock tree stage turns it into a fence.
+set site [[lindex [$block getRows] 0] getSite]
+set tap [$db findMaster TAPCELL_ASAP7_75t_L]
+set units [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set clock_rows 4
+set index 0
+foreach pair $pairs {
+    lassign $pair buffer_a buffer_b
+    set left [expr {[[$buffer_a getBBox] xMax] + round($macro_halo * $units)}]
+    set left [expr {[$core_box xMin] + int(ceil(double($left - [$core_box xMin]) / $site_dbu)) * $site_dbu}]
+    set right [expr {[[$buffer_b getBBox] xMin] - round($macro_halo * $units)}]
+    set sites [expr {($right - $left) / $site_dbu}]
+    for {set row 1} {$row <= $clock_rows} {incr row} {
+        set y [expr {[$core_box yMax] - $row * $row_dbu}]
+        set orient [expr {(($y - [$core_box yMin]) / $row_dbu) % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block clock_row_${index}_$row $site $left $y $orient HORIZONTAL $sites $site_dbu
+        foreach x [list $left [expr {$left + $sites * $site_dbu - [$tap getWidth]}]] {
+            set cell [odb::dbInst_create $block $tap clock_tap_${index}_${row}_$x]
+            $cell setOrient $orient
+            $cell setLocation $x $y
+            $cell setPlacementStatus FIRM
+        }
+    }
+    odb::dbBlockage_create $block [expr {$left + [$tap getWidth]}] [expr {[$core_box yMax] - $clock_rows * $row_dbu}] \
+        [expr {$left + $sites * $site_dbu - [$tap getWidth]}] [$core_box yMax]
+    incr index
+}
+
 # SCAN FLOPS
 source flow/scan_replace.tcl
 

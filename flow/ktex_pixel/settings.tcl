@@ -12,13 +12,15 @@ set slew_margin 25
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx12_ASAP7_75t_SL
-set clock_port_buffer ""
-set clock_cluster_size 30
-set clock_cluster_diameter 50
+set clock_port_buffer BUFx12_ASAP7_75t_SL
+set clock_cluster_size 20
+set clock_cluster_diameter 35
 set clock_tree_options {}
 set clock_macro_cluster_size 8
 set clock_macro_cluster_diameter 150
-set clock_memory_levels 2
+# An SRAM's own buffer and two branch levels above it stand at the core's top edge, about 50 um
+# from the registers, so the SRAM's clock starts five levels above its nearest register's leaf.
+set clock_memory_levels 5
 set clock_skew_target 20e-12
 set delay_buffer_step 20e-12
 set hold_margin 10
@@ -27,3 +29,4 @@ set hold_buffer_percent 20
 # ROUTING
 set routing_adjustments {M2-M6 0.25}
 set global_route_options {}
+set trunk_padding 6 ;# free sites beside each clock trunk cell, room for its routing frame
