@@ -214,11 +214,17 @@ proc register_latencies {} {
     return $latencies
 }
 
+# In the partition the search passes clock gates too, since the builder overshoots above them.
 proc delay_buffer_above {iterm} {
+    global level
     set net [$iterm getNet]
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set inst [$driver getInst]
         if {[string match delaybuf* [$inst getName]]} { return $inst }
+        if {$level eq "ktex_pixel" && [string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
         if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
         set net [[$inst findITerm A] getNet]
     }
