@@ -265,7 +265,7 @@ report_worst_slack -min
 # TIMING REPAIR
 detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 
 # HOLD REPAIR
@@ -275,7 +275,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
 detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose

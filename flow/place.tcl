@@ -10,7 +10,7 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
 set_case_analysis 0 [get_ports scan_en]
 
 # TIMING REPAIR
@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 90}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_design -slew_margin $slew_margin -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement {150 90}

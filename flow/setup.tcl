@@ -3,7 +3,7 @@ set level $::env(KTEX_LEVEL)
 set build $::env(KTEX_BUILD)
 set corners [expr {[info exists ::env(KTEX_CORNER)] ? $::env(KTEX_CORNER) : "SS"}]
 set corner [lindex $corners 0]
-set slew_margin 10
+set repair_design_options {}
 source flow/$level/settings.tcl
 
 # LIBERTY

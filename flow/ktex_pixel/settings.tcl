@@ -4,9 +4,9 @@ set top_routing_layer M6
 set scan_chains 4
 set macro_halo 2.0
 set legal_displacement {150 90}
-# Routed data nets of run P3 reached 1.27 times the transition that placement had estimated, so
-# repair aims at three quarters of the 90 ps limit.
-set slew_margin 25
+# Routed transitions of run P3 exceeded the placement estimate most on long nets (96.4 ps at the end
+# of 60 um from the pal_data[9] port buffer), so repair splits every net longer than 45 um.
+set repair_design_options {-max_wire_length 45}
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_SL
