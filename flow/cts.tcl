@@ -275,7 +275,16 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
+# In the partition each cell on a clock trunk keeps free sites on either side, room for the
+# routing blockage that frames it during the detailed route.
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
+if {$level eq "ktex_pixel"} {
+    set trunk_cells {}
+    foreach net [clock_trunk_nets] {
+        foreach iterm [$net getITerms] { lappend trunk_cells [[$iterm getInst] getName] }
+    }
+    set_placement_padding -instances [get_cells [lsort -unique $trunk_cells]] -left $trunk_padding -right $trunk_padding
+}
 detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose

@@ -31,8 +31,55 @@ if {[file exists $reports/7_route_congestion.rpt]} {
 }
 write_summary 7_global_route [list overflow $overflow]
 
+# CLOCK TRUNK FRAMES
+# The detailed router takes a trunk down from M5 wherever its wire ends, often just beside the
+# cell that it reaches, and finishes on M2-M4 outside that cell, even with no other net routed.
+# In the partition an M4 blockage frames every trunk cell for the detailed route, so M4 joins
+# the cell only from above it. A frame reaches 30 nm into a neighbouring trunk cell, so two of
+# them never join on M4. M3 still enters the cells from below the frame.
+set frames {}
+if {$level eq "ktex_pixel"} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set trunk_cells {}
+    foreach net [clock_trunk_nets] {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            dict set trunk_cells [[$iterm getInst] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set reach 300
+    set inset 30
+    set holes {}
+    dict for {name box} $trunk_cells {
+        lassign $box x0 y0 x1 y1
+        lappend holes [list [expr {$x0 + $inset}] [expr {$y0 + $inset}] [expr {$x1 - $inset}] [expr {$y1 - $inset}]]
+    }
+    dict for {name box} $trunk_cells {
+        lassign $box x0 y0 x1 y1
+        set sides [list \
+            [list [expr {$x0 - $reach}] $y0 $x0 $y1] \
+            [list $x1 $y0 [expr {$x1 + $reach}] $y1] \
+            [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] $y0] \
+            [list [expr {$x0 - $reach}] $y1 [expr {$x1 + $reach}] [expr {$y1 + $reach}]]]
+        foreach side $sides {
+            set pieces [list $side]
+            foreach hole $holes {
+                set remaining {}
+                foreach piece $pieces { lappend remaining {*}[subtract_box $piece $hole] }
+                set pieces $remaining
+            }
+            foreach piece $pieces {
+                lappend frames [odb::dbObstruction_create $block [$tech findLayer M4] {*}$piece]
+            }
+        }
+    }
+    puts "route: [llength $frames] blockages frame [dict size $trunk_cells] trunk cells"
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+foreach frame $frames { odb::dbObstruction_destroy $frame }
 set drc_markers 0
 if {[file exists $reports/7_route_drc.rpt]} {
     set handle [open $reports/7_route_drc.rpt]

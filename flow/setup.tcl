@@ -51,6 +51,37 @@ proc read_constraints {{mode func}} {
     set_wire_rc -clock -layer [lindex $::ktex_clock_trunk_layers 0]
 }
 
+# CLOCK TRUNK NETS
+# A trunk net is a clock net whose loads are all clock buffers, inverters or clock gates, found
+# from the clk port down through the tree.
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm clk] getNet]]
+    set trunks {}
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output ""
+            foreach {pattern pin} {BUF* Y INV* Y HB* Y ICG* GCLK} {
+                if {[string match $pattern [[$inst getMaster] getName]]} { set output [$inst findITerm $pin] }
+            }
+            if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            } else {
+                set trunk 0
+            }
+        }
+        if {$trunk} { lappend trunks $net }
+    }
+    return $trunks
+}
+
 # BOX SUBTRACTION
 # The pieces of a box {x0 y0 x1 y1} that lie outside a hole.
 proc subtract_box {box hole} {
