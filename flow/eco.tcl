@@ -140,6 +140,16 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
     puts "eco: violations after round $round $found"
 }
 
+# CLOCK PIN ROWS
+# The partition's clock pin rows keep their placement blockage through routing, so the route
+# stage's fill leaves them empty and their n-wells reach no tap. The blockage is removed and the
+# rows are filled here, which changes no wire.
+if {$level eq "ktex_pixel"} {
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+}
+
 # FINAL DATABASE
 # Without a round the routed wires stand as they are, and so does the route stage's extraction.
 if {$round == 0} {
