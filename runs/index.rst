@@ -127,3 +127,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - 12,097 (13,067)
      - ``t3_top_clock.rst``
+   * - P4
+     - ktex_pixel
+     - b3a1019 (fill in the ECO stage from adf31a0)
+     - floorplan to GDS
+     - +23.8
+     - 0
+     - +5.8 (FF)
+     - none
+     - 0
+     - 31,695 (2.0% SLVT)
+     - ``p4_pixel_close.rst``
+   * - S3
+     - ktex_pixel
+     - adf31a0
+     - full sign-off run on P4
+     - +22.3
+     - 0
+     - +5.8 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,695
+     - ``p4_pixel_close.rst``

@@ -3,15 +3,15 @@ ktex_pixel,bench_cycles,12796
 ktex_pixel,bench_latency_cycles,12
 ktex_pixel,bench_latency_spread_cycles,0
 ktex_pixel,bench_quads_per_kcycle,1000
-ktex_pixel,cell_area_um2,3751.59
-ktex_pixel,core_area_um2,11532
-ktex_pixel,die_area_um2,12012.9
+ktex_pixel,cell_area_um2,3784.31
+ktex_pixel,core_area_um2,12333.9
+ktex_pixel,die_area_um2,12831.1
 ktex_pixel,excepted_endpoints,0
 ktex_pixel,exceptions,1
-ktex_pixel,hold_slack_ns,0.005234
+ktex_pixel,hold_slack_ns,0.005823
 ktex_pixel,period_ns,0.909
-ktex_pixel,power_mw,52.955
-ktex_pixel,setup_slack_ns,0.021348
+ktex_pixel,power_mw,53.2708
+ktex_pixel,setup_slack_ns,0.02229
 ktex_pixel,synth_cells,28230
 ktex_pixel,timed_endpoints,10331
-ktex_pixel,wire_length_um,128390
+ktex_pixel,wire_length_um,130014
