@@ -217,9 +217,9 @@ Partition
 
 The eight macros stand along the far edge in four facing pairs, so each tap's A and B buffers share one pin channel. A macro's pins are all on one side (M4), so the left macro of a pair is mirrored (MY) and the right one stays R0. The unpack logic of each tap sits below its pair and the read-data registers at the mouth of the channel. Pixel pins are at the west end of the pin edge, palette pins in the middle and result pins at the east end. Orientations are R0, MY, MX or R180 only, so the M4 pins keep their preferred direction.
 
-The outline is set from 54% utilization (standard cells, taps and macros over the core). Eight macros take 8 x 8.36 x 42 = 2,809 um2.
+The outline is sized so that the routed partition sits at 54% utilization (standard cells, taps and macros over the core). Eight macros take 8 x 8.36 x 42 = 2,809 um2.
 
-The routed partition (sign-off run S2 in ``runs/``) occupies 6,581 um2 of its core with cells, taps and macros, of which 3,752 um2 are standard cells. The floorplan was sized at 54% before the clock tree and hold buffers, which added about 3 points, so the routed partition sits at 57.1% on a 135.2 x 85.3 um core. The outline that gives 54% on the routed content, at the same aspect ratio, is:
+The floorplan counts 3,420 um2 of standard cells, with every flop as its scan twin, and 6,229 um2 with the macros. Taps, port and repair buffers, the clock tree and the hold buffers come later. Sign-off run S2 held 6,581 um2 on a core sized at 54%, 1.057 times the count, and sat at 57.1%. The flow of run P4 adds the SRAM clock rows and buffers long nets, and its routed content is 1.06 times the count. The core is therefore sized at 50.5% of the counted area, half a point under 54 / 1.06 = 51%, which leaves room for ECO buffers:
 
 .. list-table::
    :header-rows: 1
@@ -228,14 +228,14 @@ The routed partition (sign-off run S2 in ``runs/``) occupies 6,581 um2 of its co
      - core (um)
      - die (um)
      - die area (um2)
-   * - ``ktex_pixel`` as routed
+   * - ``ktex_pixel`` as routed in run S2 (57.1%)
      - 135.2 x 85.3
      - 137.3 x 87.5
      - 12,013
-   * - ``ktex_pixel`` at 54%
-     - 138.9 x 87.7
-     - 141.1 x 89.9
-     - 12,681
+   * - ``ktex_pixel`` as routed in run P4 (53.6%)
+     - 139.7 x 88.3
+     - 141.9 x 90.5
+     - 12,831
    * - ``ktex_top`` on the routed partition
      - 348.6 x 220.0
      - 350.8 x 222.1
@@ -279,7 +279,7 @@ Plain channels between the partitions and the strips are at most 12 um wide.
 Clocks
 ------
 
-The top's clock enters on the west edge at the spine. Its trunk runs on M6 along the spine and on M7 to the partitions and the top's register groups. A partition's trunk runs on M5 and M6 from its pin to the leaf buffers. Leaf nets, from the last buffer or clock gate to the registers and macros, use the lower layers. The macros hang on the register tree. Targets at SS:
+The top's clock enters on the west edge at the spine. Its trunk runs on M6 along the spine and on M7 to the partitions and the top's register groups. A partition's trunk runs on M5 and M6 from its pin to the leaf buffers. Leaf nets, from the last buffer or clock gate to the registers and macros, use the lower layers. The macros hang on the register tree. A partition's SRAM clock pins lie at the top of the pin channels, 40 um above the last full row, so four short rows there hold each SRAM's clock buffer beside its pin, and the eight buffers hang in two groups below one branch buffer. Targets at SS:
 
 .. list-table::
    :header-rows: 1
