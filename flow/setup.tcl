@@ -3,6 +3,7 @@ set level $::env(KTEX_LEVEL)
 set build $::env(KTEX_BUILD)
 set corners [expr {[info exists ::env(KTEX_CORNER)] ? $::env(KTEX_CORNER) : "SS"}]
 set corner [lindex $corners 0]
+set repair_design_options {}
 source flow/$level/settings.tcl
 
 # LIBERTY
@@ -48,4 +49,51 @@ proc read_constraints {{mode func}} {
     read_sdc constraints/$level.$mode.sdc
     source $platform/setRC.tcl
     set_wire_rc -clock -layer [lindex $::ktex_clock_trunk_layers 0]
+}
+
+# CLOCK TRUNK NETS
+# A trunk net is a clock net whose loads are all clock buffers, inverters or clock gates, found
+# from the clk port down through the tree.
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm clk] getNet]]
+    set trunks {}
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output ""
+            foreach {pattern pin} {BUF* Y INV* Y HB* Y ICG* GCLK} {
+                if {[string match $pattern [[$inst getMaster] getName]]} { set output [$inst findITerm $pin] }
+            }
+            if {$output ne "" && [[$iterm getMTerm] getName] in {A CLK}} {
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            } else {
+                set trunk 0
+            }
+        }
+        if {$trunk} { lappend trunks $net }
+    }
+    return $trunks
+}
+
+# BOX SUBTRACTION
+# The pieces of a box {x0 y0 x1 y1} that lie outside a hole.
+proc subtract_box {box hole} {
+    lassign $box x0 y0 x1 y1
+    lassign $hole hx0 hy0 hx1 hy1
+    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} { return [list $box] }
+    set pieces {}
+    if {$hx0 > $x0} { lappend pieces [list $x0 $y0 $hx0 $y1] }
+    if {$hx1 < $x1} { lappend pieces [list $hx1 $y0 $x1 $y1] }
+    set middle_x0 [expr {max($x0, $hx0)}]
+    set middle_x1 [expr {min($x1, $hx1)}]
+    if {$hy0 > $y0} { lappend pieces [list $middle_x0 $y0 $middle_x1 $hy0] }
+    if {$hy1 < $y1} { lappend pieces [list $middle_x0 $hy1 $middle_x1 $y1] }
+    return $pieces
 }
