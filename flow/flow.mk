@@ -60,7 +60,7 @@ $(KTEX_BUILD)/$(1)/3_pdn.odb: $(KTEX_BUILD)/$(1)/2_floorplan.odb $(KTEX_ROOT)/fl
 	$$(call ktex_stage,$(1),3_pdn,flow/$(1)/pdn.tcl)
 
 $(KTEX_BUILD)/$(1)/4_gpl.odb: $(KTEX_BUILD)/$(1)/3_pdn.odb $(KTEX_ROOT)/flow/global_place.tcl \
-		$(wildcard $(KTEX_ROOT)/flow/$(1)/pins.tcl $(KTEX_ROOT)/flow/$(1)/regions.tcl) $(KTEX_ROOT)/flow/scan_stitch.tcl $$($(1)_COMMON)
+		$(wildcard $(KTEX_ROOT)/flow/$(1)/pins.tcl $(KTEX_ROOT)/flow/$(1)/store_registers.tcl) $(KTEX_ROOT)/flow/scan_stitch.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),4_gpl,flow/global_place.tcl)
 
 $(KTEX_BUILD)/$(1)/5_place.odb: $(KTEX_BUILD)/$(1)/4_gpl.odb $(KTEX_ROOT)/flow/place.tcl $$($(1)_COMMON)

@@ -6,8 +6,6 @@ read_constraints
 set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_leaf_layers -]
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
-if {[file exists flow/$level/regions.tcl]} { source flow/$level/regions.tcl }
-
 # FIRST PASS
 # Wire length alone is enough to place the flops for stitching.
 global_placement -density $place_density -skip_io
@@ -20,6 +18,8 @@ if {[file exists flow/$level/pins.tcl]} { source flow/$level/pins.tcl }
 
 # TIMING-DRIVEN PASS
 global_placement -density $place_density -timing_driven -routability_driven -skip_io
+
+if {[file exists flow/$level/store_registers.tcl]} { source flow/$level/store_registers.tcl }
 
 # CONSTRAINT CHECK
 # An unconstrained endpoint, an unclocked register or a missing port delay stops the flow here.

@@ -109,6 +109,33 @@ while {$removed} {
     }
 }
 
+# SCAN OUTPUT GATES
+# At the top every scan output, of the top's chains and the partitions' alike, passes an AND with
+# scan_en beside its pin. The outputs then stay low in functional mode, and the chain ends across
+# the die are timed in shift mode only.
+if {[info exists scan_output_gate]} {
+    set enable [[$block findBTerm scan_en] getNet]
+    set gate_master [[ord::get_db] findMaster $scan_output_gate]
+    set gated 0
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_out\[*} [$bterm getName]]} continue
+        set chain_end [$bterm getNet]
+        set pin_box [$bterm getBBox]
+        set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$gated"]
+        $gate setLocation [expr {max([$pin_box xMin] - 5 * [$block getDbUnitsPerMicron], [[$block getCoreArea] xMin])}] \
+            [expr {min(max([$pin_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+        $gate setPlacementStatus PLACED
+        $bterm disconnect
+        set output [odb::dbNet_create $block "[$chain_end getName]_gated"]
+        $bterm connect $output
+        [$gate findITerm A] connect $chain_end
+        [$gate findITerm B] connect $enable
+        [$gate findITerm Y] connect $output
+        incr gated
+    }
+    puts "scan_stitch: $gated scan outputs gated by scan_en"
+}
+
 if {$longest > 1000} {
     puts "scan_stitch: WARNING: the longest chain has $longest flops, over the 1,000 allowed"
 }

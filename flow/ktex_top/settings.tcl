@@ -1,6 +1,7 @@
 set place_density 0.80
 set top_routing_layer M7
 set scan_chains 4
+set scan_output_gate AND2x2_ASAP7_75t_L
 set macro_halo 2.0
 set plain_channel 10.0
 set legal_displacement {150 90}
