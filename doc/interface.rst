@@ -413,4 +413,4 @@ Partition p takes pixel p of a quad taken at edge k on ``pix_*`` at edge k+1, an
 Scan
 ----
 
-Every register is on one of 20 scan chains, 4 in the top and 4 in each partition (``scan_in[4p+7:4p+4]`` and ``scan_out[4p+7:4p+4]`` for partition p, bits 3:0 for the top). With ``scan_en`` high, each chain shifts one bit an edge of ``tclk``. The chains are inserted in layout and their order is given by the hand-off netlist. Scan flops of this library have an inverted output, so a chain can invert the data that it shifts. In the RTL ``scan_out`` is tied low.
+Every register is on one of 20 scan chains, 4 in the top and 4 in each partition (``scan_in[4p+7:4p+4]`` and ``scan_out[4p+7:4p+4]`` for partition p, bits 3:0 for the top). With ``scan_en`` high, each chain shifts one bit an edge of ``tclk``. The chains are inserted in layout and their order is given by the hand-off netlist. Scan flops of this library have an inverted output, so a chain can invert the data that it shifts. In the RTL ``scan_out`` is tied low. In the layout each ``scan_out`` bit passes an AND with ``scan_en`` beside its pin, so it stays low while ``scan_en`` is low.

@@ -252,7 +252,7 @@ The top's width is the 52 um west strip, two partitions, one 10 um plain channel
 Top
 ~~~
 
-The west inputs are placed by group. The palette slices of ``west_data`` (bits 0 to 255 for the north store pair, 256 to 511 for the south pair) enter along their store pair, so that the palette register and the store's write multiplexers stay in the west strip's corners. The remaining inputs enter at the spine, the clock, reset and scan enable in its middle. Inside its region each pin is placed again after the first placement pass, beside the cells that it drives. Results and scan outputs leave on the east edge. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
+The west inputs are placed by group. The palette slices of ``west_data`` that also feed the partition on their own side (bits 0 to 175 for the north store pair, 352 to 511 for the south pair) enter along their store pair, so that the palette register and the store's write multiplexers stay in the west strip's corners. Bits 176 to 351 are pixel 1, which goes to the north-east partition along the spine, so they enter at the spine with the remaining inputs, the clock, reset and scan enable in its middle. Inside its region each pin is placed again after the first placement pass, beside the cells that it drives. Results and scan outputs leave on the east edge. After global placement, any palette or held-write register that the timing-driven pass left outside its store pair's corner is moved into it (213 of 1,024 in run T7), since a few hundred of them otherwise sat on the spine and their write data crossed the die. Each scan output passes an AND with ``scan_en`` beside its pin, so the chain ends, some of them across the die from their pin, are timed in shift mode only. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
 
 Spine tracks. About 730 nets cross the spine's west end: four pixel buses of 166 nets, the 45-net broadcast, scan and reset. The horizontal layers in the spine are M4 (48 nm pitch) and M6 (64 nm pitch):
 
@@ -299,7 +299,7 @@ The partitions' clock pins are not left to the tree builder. On its macro tree t
 
 The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean.
 
-Hold repair at the top uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the flow otherwise keeps out with the other fractional-drive cells. About 700 west inputs, with a minimum input delay of 0, and the scan paths between gated branches need most of the hold delay, and these cells give it in about half the cells that ``BUFx2`` would take.
+Hold repair at the top uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the flow otherwise keeps out with the other fractional-drive cells. The west inputs, with a minimum input delay of 0, and the scan paths between gated branches need most of the hold delay, and these cells give it in about half the cells that ``BUFx2`` would take. The number of hold buffers follows the skew among the top's gated branches closely: trial trees that differed only in clustering needed between 269 and 2,800.
 
 Each stage's data registers sit behind a clock gate (``ktex_clock_gate``, the kit's integrated clock gate with ``scan_en`` on its test enable), enabled by the valid that enters the stage. The idle half of the macro address register is enabled by the broadcast valid and its active half by the quad valid, because it carries broadcast addresses in cycles without quads.
 
