@@ -1,11 +1,9 @@
 # PINS
-# The palette slices of west_data that also feed the partition on their own side enter beside
-# their store pair (bits 0 to 175 for the north pair, 352 to 511 for the south pair), so that the
-# palette register and the store's write multiplexers stay in the west strip's corners. Bits 176
-# to 351 are pixel 1, which goes to the north-east partition along the spine, so they enter at the
-# spine with the other inputs, and their palette register is moved to its corner after placement.
-# The clock, reset and scan enable enter in the spine's middle. Results and scan outputs leave on
-# the east edge. Sides and regions are found from the placed macros and partitions.
+# The palette slices of west_data enter beside their store pair (bits 0 to 255 for the north pair,
+# 256 to 511 for the south pair), so that the palette register and the store's write multiplexers
+# stay in the west strip's corners. The other inputs enter at the spine, the clock, reset and scan
+# enable in its middle. Results and scan outputs leave on the east edge. Sides and regions are
+# found from the placed macros and partitions.
 set pin_block [ord::get_db_block]
 set north_store {}
 set south_store {}
@@ -36,11 +34,11 @@ proc bit_ports {bus first last} {
 
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en}] \
     -region "left:[expr {$spine_low + 15}]-[expr {$spine_high - 15}]"
-set_io_pin_constraint -pin_names [bit_ports west_data 0 175] \
+set_io_pin_constraint -pin_names [bit_ports west_data 0 255] \
     -region "left:[tcl::mathfunc::min {*}$north_store]-[tcl::mathfunc::max {*}$north_store]"
-set_io_pin_constraint -pin_names [bit_ports west_data 352 511] \
+set_io_pin_constraint -pin_names [bit_ports west_data 256 511] \
     -region "left:[tcl::mathfunc::min {*}$south_store]-[tcl::mathfunc::max {*}$south_store]"
-set_io_pin_constraint -pin_names [concat [get_ports {west_valid west_type[*] scan_in[*]}] \
-    [bit_ports west_data 176 351] [bit_ports west_data 512 703]] -region "left:$spine_low-$spine_high"
+set_io_pin_constraint -pin_names [concat [get_ports {west_valid west_type[*] scan_in[*]}] [bit_ports west_data 512 703]] \
+    -region "left:$spine_low-$spine_high"
 set_io_pin_constraint -pin_names [get_ports {east_valid east_data[*] scan_out[*]}] -region "right:*"
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
