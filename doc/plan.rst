@@ -252,7 +252,7 @@ The top's width is the 52 um west strip, two partitions, one 10 um plain channel
 Top
 ~~~
 
-The west inputs are placed by group. The palette slices of ``west_data`` (bits 0 to 255 for the north store pair, 256 to 511 for the south pair) enter along their store pair, so that the palette register and the store's write multiplexers stay in the west strip's corners. The remaining inputs enter at the spine, the clock, reset and scan enable in its middle. Inside its region each pin is placed again after the first placement pass, beside the cells that it drives. Results and scan outputs leave on the east edge. After global placement, any palette or held-write register that the timing-driven pass left outside its store pair's corner is moved into it (213 of 1,024 in run T7), since a few hundred of them otherwise sat on the spine and their write data crossed the die. Each scan output passes an AND with ``scan_en`` beside its pin, so the chain ends, some of them across the die from their pin, are timed in shift mode only. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
+The west inputs are placed by group. The palette slices of ``west_data`` (bits 0 to 255 for the north store pair, 256 to 511 for the south pair) enter along their store pair, so that the palette register and the store's write multiplexers stay in the west strip's corners. The remaining inputs enter at the spine, the clock, reset and scan enable in its middle. Inside its region each pin is placed again after the first placement pass, beside the cells that it drives. Results and scan outputs leave on the east edge. After global placement, any palette or held-write register that the timing-driven pass left outside its store pair's corner is moved into it (213 of 1,024 in run T7e), since a few hundred of them otherwise sat on the spine and their write data crossed the die. Each scan output passes an AND with ``scan_en`` beside its pin, so the chain ends, some of them across the die from their pin, are timed in shift mode only. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
 
 Spine tracks. About 730 nets cross the spine's west end: four pixel buses of 166 nets, the 45-net broadcast, scan and reset. The horizontal layers in the spine are M4 (48 nm pitch) and M6 (64 nm pitch):
 

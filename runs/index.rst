@@ -160,3 +160,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 31,695
      - ``p4_pixel_close.rst``
+   * - T7a-f
+     - ktex_top
+     - 3c657c2 to 9fc1c8e
+     - synthesis to clock tree or global route, on the S2 partition's views
+     - -196.2 (T7e, global route)
+     - -470
+     - -14.9 (T7e, FF, global route)
+     - 33 (T7e)
+     - not run
+     - 16,755 (18.2% SLVT, T7e)
+     - ``t7_top_store_clock.rst``
