@@ -30,7 +30,7 @@ set_output_delay {*}$outside -min 0 [get_ports {east_valid east_data[*]}]
 set_input_delay {*}$outside -max 364 [get_ports {rst_n scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in[*]}]
 
-# Scan outputs feed only the test controller, which samples them in shift mode. In functional
-# mode they are held to one period, so the paths from chain ends across the die stay timed.
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+# Scan outputs feed only the test controller, which samples them in shift mode, and in the layout
+# each passes an AND with scan_en. In functional mode they keep 100 ps for the chip's test pads.
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

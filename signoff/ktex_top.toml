@@ -26,7 +26,7 @@ lib = { slow = "$pixel_views/ktex_pixel_slow.lib", typical = "$pixel_views/ktex_
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.364]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
