@@ -238,14 +238,22 @@ The floorplan counts 3,420 um2 of standard cells, with every flop as its scan tw
      - 139.7 x 88.3
      - 141.9 x 90.5
      - 12,831
-   * - ``ktex_top`` on the routed partition
+   * - ``ktex_pixel`` at exactly 54%, from the content of release run R1
+     - 139.2 x 88.0
+     - 141.3 x 90.1
+     - 12,730
+   * - ``ktex_top`` on the S2 partition
      - 348.6 x 220.0
      - 350.8 x 222.1
      - 77,900
+   * - ``ktex_top`` on the P4 partition (release run R1)
+     - 357.7 x 226.0
+     - 359.9 x 228.2
+     - 82,100
    * - ``ktex_top`` on the 54% partition
-     - 356.2 x 224.7
-     - 358.4 x 226.9
-     - 81,300
+     - 356.6 x 225.2
+     - 358.8 x 227.4
+     - 81,600
 
 The top's width is the 52 um west strip, two partitions, one 10 um plain channel and the 12 um east strip, and its height is two partitions and the 45 um spine, with a 1.08 um margin on every side. The ratio stays at 1.58.
 
@@ -350,3 +358,8 @@ The interface note is the specification that the testbench and the reference mod
 Mutants that no legal stimulus reaches are listed here rather than hidden. Two partition mutants survive the testbench: a lost reset on ``sum_valid`` and one on ``partial_valid``. Without its reset, such a bit can keep a stale valid for one edge at the partition's first reset edge, and the result reaches the top's east register at edge a+2 at the latest, while the top is still in reset (its reset lasts at least 4 edges). Only a reset shorter than the specified minimum would show them.
 
 Checks that ``signoff`` does not make are scripts in ``checks/``, run by ``make signoff``: a scan shift simulation through every chain of the final netlists, a four-state Icarus simulation in which no control output is unknown after reset, flat timing of both netlists in OpenSTA, the clock-routing report of each level, clock transition at every pin of the tree, and the layout targets (partition utilization, plain channel width, SLVT share, skew, insertion delay and the sum of the levels' IR drops).
+
+RTL freeze
+----------
+
+The RTL is frozen at 3c657c2, whose last change gave the palette-data beat its own input register. Line and branch coverage is 100% at both levels, and every mutant outside the two listed above is caught. From here on an RTL change needs a reason from a report, a review finding or a failing test, and is recorded with it. The outline at that point is the 54% row of the table in the partition's floorplan section: a 141.3 x 90.1 um partition (12,730 um2) and a 358.8 x 227.4 um top (81,600 um2), from the cell area of release run R1.
