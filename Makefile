@@ -31,20 +31,23 @@ early: gpl-pixel synth-top placed-views-pixel automotive
 ci: model bench mutants early check-pixel
 
 # SIGN-OFF
-# Every level is judged and every own check runs, and the target fails if any of them failed.
-# A level's verdict is kept in a file, so that the partition's run can go on beside the top's
-# flow and a miss does not stop the runs after it. The top's run reads the partition's.
+# Every level is judged and every own check runs, and the target fails unless every level gives
+# SIGNOFF PASS and every own check passes. An open level exits 0, so its verdict line is kept in
+# a file, which also lets the partition's run go on beside the top's flow without a miss stopping
+# the runs after it. The top's run reads the partition's.
 $(OUT)/ktex_pixel.status: final-pixel views-pixel
 	mkdir -p $(OUT)
-	$(SIGNOFF) run signoff/ktex_pixel.toml -j $(SIGNOFF_THREADS); echo $$? > $@
+	$(SIGNOFF) run signoff/ktex_pixel.toml -j $(SIGNOFF_THREADS) > $(OUT)/ktex_pixel.log 2>&1; \
+	  cat $(OUT)/ktex_pixel.log; tail -n 1 $(OUT)/ktex_pixel.log > $@
 
 $(OUT)/ktex_top.status: final-top views-top $(OUT)/ktex_pixel.status
-	$(SIGNOFF) run signoff/ktex_top.toml -j $(SIGNOFF_THREADS); echo $$? > $@
+	$(SIGNOFF) run signoff/ktex_top.toml -j $(SIGNOFF_THREADS) > $(OUT)/ktex_top.log 2>&1; \
+	  cat $(OUT)/ktex_top.log; tail -n 1 $(OUT)/ktex_top.log > $@
 
 signoff: $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
 	status=0; \
 	for level in ktex_pixel ktex_top; do \
-	  if [ "$$(cat $(OUT)/$$level.status)" != 0 ]; then echo "signoff: $$level not signed off"; status=1; fi; \
+	  if ! grep -q '^SIGNOFF PASS' $(OUT)/$$level.status; then echo "signoff: $$level not signed off: $$(cat $(OUT)/$$level.status)"; status=1; fi; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

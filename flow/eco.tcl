@@ -85,9 +85,10 @@ foreach {layer adjustment} $routing_adjustments {
 # ECO ROUND
 # The round repairs on extracted parasitics, legalizes only new and resized cells, and reroutes
 # the nets whose pins changed. A session runs one round, because the extraction that judges it
-# drops the router's patches. It runs only when KTEX_ECO_ROUNDS asks for it: on the partition
-# its reroute left seven router violations where the routed database had none.
-set eco_rounds [expr {[info exists ::env(KTEX_ECO_ROUNDS)] ? $::env(KTEX_ECO_ROUNDS) : 0}]
+# drops the router's patches. A level's settings give the number of rounds, and KTEX_ECO_ROUNDS
+# overrides it.
+if {![info exists eco_rounds]} { set eco_rounds 0 }
+if {[info exists ::env(KTEX_ECO_ROUNDS)]} { set eco_rounds $::env(KTEX_ECO_ROUNDS) }
 set round 0
 while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
     incr round
@@ -99,15 +100,18 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
     remove_fillers
     global_route -start_incremental
 
-    if {[dict get $found slew]} { repair_design -slew_margin 5 -cap_margin 5 }
+    # Without a margin the repair touches only the nets over the limit. With one it also split
+    # nets of registers whose scan paths then missed hold.
+    if {[dict get $found slew]} { repair_design -slew_margin 0 -cap_margin 0 }
     if {[dict get $found setup]} {
         repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
-    if {[dict get $found hold]} {
-        unset_case_analysis [get_ports scan_en]
-        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-        set_case_analysis 0 [get_ports scan_en]
-    }
+    # Slew buffers split a register's output net, and a scan path on the same net then loses
+    # the load that gave it hold margin, so hold is repaired in every round. The margin is small,
+    # so that only paths near a miss get delay cells.
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    set_case_analysis 0 [get_ports scan_en]
 
     # Cells that kept their master and place are locked, so the legalizer moves only the new ones.
     set unchanged {}
@@ -146,6 +150,7 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
 # rows are filled here, which changes no wire.
 if {$level eq "ktex_pixel"} {
     foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+    remove_fillers
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
 }

@@ -30,3 +30,6 @@ set hold_buffer_percent 20
 set routing_adjustments {M2-M6 0.25}
 set global_route_options {}
 set trunk_padding 6 ;# free sites beside each clock trunk cell, room for its routing frame
+
+# ECO
+set eco_rounds 1
