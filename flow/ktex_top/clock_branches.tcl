@@ -99,13 +99,33 @@ proc register_mean {block} {
     return [expr {$sum / $count}]
 }
 
+# The chain stands on the line from the source's driver to the branch's buffer, evenly spaced,
+# so that its buffers also repeat the wire. Placed at the branch's buffer, the chain left the
+# wire from the source unbuffered (226 ps of transition at a store buffer after global route),
+# and that wire's delay does not shrink at FF, where the store was then clocked 66 ps after the
+# registers that drive it.
+proc spread_chain {block buffer_name count} {
+    set branch [$block findInst $buffer_name]
+    set first [$block findInst ${buffer_name}_delay[expr {$count - 1}]]
+    set source [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+    set source_box [$source getBBox]
+    set branch_box [$branch getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {double($count - $index) / ($count + 1)}]
+        set x [expr {[$source_box xMin] + $fraction * ([$branch_box xMin] - [$source_box xMin])}]
+        set y [expr {[$source_box yMin] + $fraction * ([$branch_box yMin] - [$source_box yMin])}]
+        [$block findInst ${buffer_name}_delay$index] setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+}
+
 proc delay_branch {block buffer_name sink_names offset target cell} {
     set index 0
     while 1 {
+        if {$index > 0} { spread_chain $block $buffer_name $index }
         estimate_parasitics -placement
         set arrival [tcl::mathfunc::max {*}[lmap name $sink_names {pin_arrival $name}]]
         set arrival [expr {$arrival + $offset}]
-        if {$arrival >= $target - 8.0 || $index >= 12} break
+        if {$arrival >= $target - 8.0 || $index >= 24} break
         set buffer [$block findInst $buffer_name]
         set input [$buffer findITerm A]
         set box [$buffer getBBox]
