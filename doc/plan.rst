@@ -305,7 +305,7 @@ The top's clock enters on the west edge at the spine. Its trunk runs on M6 along
 
 The partitions' clock pins are not left to the tree builder. On its macro tree they sat with the top's clock gates, and the builder delayed the gates by the partitions' internal insertion (about 190 ps at SS), which put the top's registers about 90 ps after the partitions' registers and called for 3,141 hold buffers (run T5). The pins are taken off before the tree is built and get a tree of their own afterwards: a buffer at the spine's centre, fed from the clock port's buffer, drives one buffer above each partition column, and each of those drives the two clock pins of its column. The four pins are then clocked within 1 ps of each other, and a partition's registers land near the mean arrival of the top's registers (run T6).
 
-The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean.
+The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean. A branch's delay buffers are spaced evenly along the line from the port buffer to the branch's own buffer, so that they also repeat that wire. Stacked at the store, they left the wire unbuffered, and since its delay does not shrink at FF the store was then clocked 66 ps after its palette register there (trial T9).
 
 Hold repair at the top uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the flow otherwise keeps out with the other fractional-drive cells. The west inputs, with a minimum input delay of 0, and the scan paths between gated branches need most of the hold delay, and these cells give it in about half the cells that ``BUFx2`` would take. The number of hold buffers follows the skew among the top's gated branches closely: trial trees that differed only in clustering needed between 269 and 2,800.
 

@@ -82,6 +82,20 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# FILL
+# The partition's clock pin rows keep their placement blockage through routing, so the route
+# stage's fill leaves them empty and their n-wells reach no tap. The blockage is removed and every
+# row is filled again before the final database is written, which changes no wire.
+proc final_fill {} {
+    global level
+    if {$level eq "ktex_pixel"} {
+        foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+    }
+    remove_fillers
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+}
+
 # ECO ROUND
 # The round repairs on extracted parasitics, legalizes only new and resized cells, and reroutes
 # the nets whose pins changed. A session runs one round, because the extraction that judges it
@@ -135,8 +149,7 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
     puts "eco: round $round rerouting $touched nets"
     global_route -end_incremental
     detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    global_connect
+    final_fill
     write_db $build/$level/8_final.odb
 
     read_extraction 8_final
@@ -144,20 +157,10 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
     puts "eco: violations after round $round $found"
 }
 
-# CLOCK PIN ROWS
-# The partition's clock pin rows keep their placement blockage through routing, so the route
-# stage's fill leaves them empty and their n-wells reach no tap. The blockage is removed and the
-# rows are filled here, which changes no wire.
-if {$level eq "ktex_pixel"} {
-    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
-    remove_fillers
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    global_connect
-}
-
 # FINAL DATABASE
 # Without a round the routed wires stand as they are, and so does the route stage's extraction.
 if {$round == 0} {
+    final_fill
     write_db $build/$level/8_final.odb
     file copy -force $build/$level/7_route.spef $build/$level/8_final.spef
     file mtime $build/$level/8_final.spef [clock seconds]
