@@ -171,3 +171,47 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - 16,755 (18.2% SLVT, T7e)
      - ``t7_top_store_clock.rst``
+   * - R1 (partition)
+     - ktex_pixel
+     - d4cf6f6
+     - clean ``make -j2 signoff``: floorplan to GDS and full sign-off
+     - +22.3
+     - 0
+     - +5.8 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,695 (2.0% SLVT)
+     - ``r1_release.rst``
+   * - E1
+     - ktex_pixel
+     - c5fd1a9
+     - ECO round on R1's routed partition, full sign-off (``SIGNOFF PASS``)
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``e1_pixel_eco.rst``
+   * - T8
+     - ktex_top
+     - d4cf6f6 and a repair at global route
+     - clock tree of R1, global route with repair
+     - -175.3 (global route)
+     - -843
+     - -49.6 (FF, global route)
+     - 0
+     - not run
+     - 19,825 (16.6% SLVT)
+     - ``t8_top_global_route_trials.rst``
+   * - T9
+     - ktex_top
+     - ee35a97
+     - placement of R1, clock tree, global route
+     - -99.4 (global route)
+     - -233
+     - -19.7 (FF, global route)
+     - 738
+     - not run
+     - 17,257 (18.1% SLVT)
+     - ``t8_top_global_route_trials.rst``
