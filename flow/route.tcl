@@ -78,7 +78,8 @@ if {$level eq "ktex_pixel"} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {![info exists detailed_route_options]} { set detailed_route_options {} }
+detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$detailed_route_options
 foreach frame $frames { odb::dbObstruction_destroy $frame }
 set drc_markers 0
 if {[file exists $reports/7_route_drc.rpt]} {
