@@ -1,573 +1,573 @@
 # Written by flow/ktex_top/bumps.tcl from the top's grid; do not edit.
 [power]
 sources.VDD = [
-    ["M9", 18.519, 6.105],
-    ["M9", 18.519, 11.105],
-    ["M9", 18.519, 16.105],
-    ["M9", 12.919, 6.105],
-    ["M9", 12.919, 11.105],
-    ["M9", 12.919, 16.105],
-    ["M9", 7.319, 6.105],
-    ["M9", 7.319, 11.105],
-    ["M9", 7.319, 16.105],
-    ["M9", 18.519, 56.105],
-    ["M9", 18.519, 61.105],
-    ["M9", 18.519, 66.105],
-    ["M9", 12.919, 56.105],
-    ["M9", 12.919, 61.105],
-    ["M9", 12.919, 66.105],
-    ["M9", 7.319, 56.105],
-    ["M9", 7.319, 61.105],
-    ["M9", 7.319, 66.105],
-    ["M9", 18.519, 106.105],
-    ["M9", 18.519, 111.105],
-    ["M9", 18.519, 116.105],
-    ["M9", 12.919, 106.105],
-    ["M9", 12.919, 111.105],
-    ["M9", 12.919, 116.105],
-    ["M9", 7.319, 106.105],
-    ["M9", 7.319, 111.105],
-    ["M9", 7.319, 116.105],
-    ["M9", 18.519, 156.105],
-    ["M9", 18.519, 161.105],
-    ["M9", 18.519, 166.105],
-    ["M9", 12.919, 156.105],
-    ["M9", 12.919, 161.105],
-    ["M9", 12.919, 166.105],
-    ["M9", 7.319, 156.105],
-    ["M9", 7.319, 161.105],
-    ["M9", 7.319, 166.105],
-    ["M9", 18.519, 206.105],
-    ["M9", 18.519, 211.105],
-    ["M9", 18.519, 216.105],
-    ["M9", 12.919, 206.105],
-    ["M9", 12.919, 211.105],
-    ["M9", 12.919, 216.105],
-    ["M9", 7.319, 206.105],
-    ["M9", 7.319, 211.105],
-    ["M9", 7.319, 216.105],
-    ["M9", 68.519, 6.105],
-    ["M9", 68.519, 11.105],
-    ["M9", 68.519, 16.105],
-    ["M9", 62.919, 6.105],
-    ["M9", 62.919, 11.105],
-    ["M9", 62.919, 16.105],
-    ["M9", 57.319, 6.105],
-    ["M9", 57.319, 11.105],
-    ["M9", 57.319, 16.105],
-    ["M9", 68.519, 56.105],
-    ["M9", 68.519, 61.105],
-    ["M9", 68.519, 66.105],
-    ["M9", 62.919, 56.105],
-    ["M9", 62.919, 61.105],
-    ["M9", 62.919, 66.105],
-    ["M9", 57.319, 56.105],
-    ["M9", 57.319, 61.105],
-    ["M9", 57.319, 66.105],
-    ["M9", 68.519, 106.105],
-    ["M9", 68.519, 111.105],
-    ["M9", 68.519, 116.105],
-    ["M9", 62.919, 106.105],
-    ["M9", 62.919, 111.105],
-    ["M9", 62.919, 116.105],
-    ["M9", 57.319, 106.105],
-    ["M9", 57.319, 111.105],
-    ["M9", 57.319, 116.105],
-    ["M9", 68.519, 156.105],
-    ["M9", 68.519, 161.105],
-    ["M9", 68.519, 166.105],
-    ["M9", 62.919, 156.105],
-    ["M9", 62.919, 161.105],
-    ["M9", 62.919, 166.105],
-    ["M9", 57.319, 156.105],
-    ["M9", 57.319, 161.105],
-    ["M9", 57.319, 166.105],
-    ["M9", 68.519, 206.105],
-    ["M9", 68.519, 211.105],
-    ["M9", 68.519, 216.105],
-    ["M9", 62.919, 206.105],
-    ["M9", 62.919, 211.105],
-    ["M9", 62.919, 216.105],
-    ["M9", 57.319, 206.105],
-    ["M9", 57.319, 211.105],
-    ["M9", 57.319, 216.105],
-    ["M9", 118.519, 6.105],
-    ["M9", 118.519, 11.105],
-    ["M9", 118.519, 16.105],
-    ["M9", 112.919, 6.105],
-    ["M9", 112.919, 11.105],
-    ["M9", 112.919, 16.105],
-    ["M9", 107.319, 6.105],
-    ["M9", 107.319, 11.105],
-    ["M9", 107.319, 16.105],
-    ["M9", 118.519, 56.105],
-    ["M9", 118.519, 61.105],
-    ["M9", 118.519, 66.105],
-    ["M9", 112.919, 56.105],
-    ["M9", 112.919, 61.105],
-    ["M9", 112.919, 66.105],
-    ["M9", 107.319, 56.105],
-    ["M9", 107.319, 61.105],
-    ["M9", 107.319, 66.105],
-    ["M9", 118.519, 106.105],
-    ["M9", 118.519, 111.105],
-    ["M9", 118.519, 116.105],
-    ["M9", 112.919, 106.105],
-    ["M9", 112.919, 111.105],
-    ["M9", 112.919, 116.105],
-    ["M9", 107.319, 106.105],
-    ["M9", 107.319, 111.105],
-    ["M9", 107.319, 116.105],
-    ["M9", 118.519, 156.105],
-    ["M9", 118.519, 161.105],
-    ["M9", 118.519, 166.105],
-    ["M9", 112.919, 156.105],
-    ["M9", 112.919, 161.105],
-    ["M9", 112.919, 166.105],
-    ["M9", 107.319, 156.105],
-    ["M9", 107.319, 161.105],
-    ["M9", 107.319, 166.105],
-    ["M9", 118.519, 206.105],
-    ["M9", 118.519, 211.105],
-    ["M9", 118.519, 216.105],
-    ["M9", 112.919, 206.105],
-    ["M9", 112.919, 211.105],
-    ["M9", 112.919, 216.105],
-    ["M9", 107.319, 206.105],
-    ["M9", 107.319, 211.105],
-    ["M9", 107.319, 216.105],
-    ["M9", 168.519, 6.105],
-    ["M9", 168.519, 11.105],
-    ["M9", 168.519, 16.105],
-    ["M9", 162.919, 6.105],
-    ["M9", 162.919, 11.105],
-    ["M9", 162.919, 16.105],
-    ["M9", 157.319, 6.105],
-    ["M9", 157.319, 11.105],
-    ["M9", 157.319, 16.105],
-    ["M9", 168.519, 56.105],
-    ["M9", 168.519, 61.105],
-    ["M9", 168.519, 66.105],
-    ["M9", 162.919, 56.105],
-    ["M9", 162.919, 61.105],
-    ["M9", 162.919, 66.105],
-    ["M9", 157.319, 56.105],
-    ["M9", 157.319, 61.105],
-    ["M9", 157.319, 66.105],
-    ["M9", 168.519, 106.105],
-    ["M9", 168.519, 111.105],
-    ["M9", 168.519, 116.105],
-    ["M9", 162.919, 106.105],
-    ["M9", 162.919, 111.105],
-    ["M9", 162.919, 116.105],
-    ["M9", 157.319, 106.105],
-    ["M9", 157.319, 111.105],
-    ["M9", 157.319, 116.105],
-    ["M9", 168.519, 156.105],
-    ["M9", 168.519, 161.105],
-    ["M9", 168.519, 166.105],
-    ["M9", 162.919, 156.105],
-    ["M9", 162.919, 161.105],
-    ["M9", 162.919, 166.105],
-    ["M9", 157.319, 156.105],
-    ["M9", 157.319, 161.105],
-    ["M9", 157.319, 166.105],
-    ["M9", 168.519, 206.105],
-    ["M9", 168.519, 211.105],
-    ["M9", 168.519, 216.105],
-    ["M9", 162.919, 206.105],
-    ["M9", 162.919, 211.105],
-    ["M9", 162.919, 216.105],
-    ["M9", 157.319, 206.105],
-    ["M9", 157.319, 211.105],
-    ["M9", 157.319, 216.105],
-    ["M9", 218.519, 6.105],
-    ["M9", 218.519, 11.105],
-    ["M9", 218.519, 16.105],
-    ["M9", 212.919, 6.105],
-    ["M9", 212.919, 11.105],
-    ["M9", 212.919, 16.105],
-    ["M9", 207.319, 6.105],
-    ["M9", 207.319, 11.105],
-    ["M9", 207.319, 16.105],
-    ["M9", 218.519, 56.105],
-    ["M9", 218.519, 61.105],
-    ["M9", 218.519, 66.105],
-    ["M9", 212.919, 56.105],
-    ["M9", 212.919, 61.105],
-    ["M9", 212.919, 66.105],
-    ["M9", 207.319, 56.105],
-    ["M9", 207.319, 61.105],
-    ["M9", 207.319, 66.105],
-    ["M9", 218.519, 106.105],
-    ["M9", 218.519, 111.105],
-    ["M9", 218.519, 116.105],
-    ["M9", 212.919, 106.105],
-    ["M9", 212.919, 111.105],
-    ["M9", 212.919, 116.105],
-    ["M9", 207.319, 106.105],
-    ["M9", 207.319, 111.105],
-    ["M9", 207.319, 116.105],
-    ["M9", 218.519, 156.105],
-    ["M9", 218.519, 161.105],
-    ["M9", 218.519, 166.105],
-    ["M9", 212.919, 156.105],
-    ["M9", 212.919, 161.105],
-    ["M9", 212.919, 166.105],
-    ["M9", 207.319, 156.105],
-    ["M9", 207.319, 161.105],
-    ["M9", 207.319, 166.105],
-    ["M9", 218.519, 206.105],
-    ["M9", 218.519, 211.105],
-    ["M9", 218.519, 216.105],
-    ["M9", 212.919, 206.105],
-    ["M9", 212.919, 211.105],
-    ["M9", 212.919, 216.105],
-    ["M9", 207.319, 206.105],
-    ["M9", 207.319, 211.105],
-    ["M9", 207.319, 216.105],
-    ["M9", 268.519, 6.105],
-    ["M9", 268.519, 11.105],
-    ["M9", 268.519, 16.105],
-    ["M9", 262.919, 6.105],
-    ["M9", 262.919, 11.105],
-    ["M9", 262.919, 16.105],
-    ["M9", 257.319, 6.105],
-    ["M9", 257.319, 11.105],
-    ["M9", 257.319, 16.105],
-    ["M9", 268.519, 56.105],
-    ["M9", 268.519, 61.105],
-    ["M9", 268.519, 66.105],
-    ["M9", 262.919, 56.105],
-    ["M9", 262.919, 61.105],
-    ["M9", 262.919, 66.105],
-    ["M9", 257.319, 56.105],
-    ["M9", 257.319, 61.105],
-    ["M9", 257.319, 66.105],
-    ["M9", 268.519, 106.105],
-    ["M9", 268.519, 111.105],
-    ["M9", 268.519, 116.105],
-    ["M9", 262.919, 106.105],
-    ["M9", 262.919, 111.105],
-    ["M9", 262.919, 116.105],
-    ["M9", 257.319, 106.105],
-    ["M9", 257.319, 111.105],
-    ["M9", 257.319, 116.105],
-    ["M9", 268.519, 156.105],
-    ["M9", 268.519, 161.105],
-    ["M9", 268.519, 166.105],
-    ["M9", 262.919, 156.105],
-    ["M9", 262.919, 161.105],
-    ["M9", 262.919, 166.105],
-    ["M9", 257.319, 156.105],
-    ["M9", 257.319, 161.105],
-    ["M9", 257.319, 166.105],
-    ["M9", 268.519, 206.105],
-    ["M9", 268.519, 211.105],
-    ["M9", 268.519, 216.105],
-    ["M9", 262.919, 206.105],
-    ["M9", 262.919, 211.105],
-    ["M9", 262.919, 216.105],
-    ["M9", 257.319, 206.105],
-    ["M9", 257.319, 211.105],
-    ["M9", 257.319, 216.105],
-    ["M9", 318.519, 6.105],
-    ["M9", 318.519, 11.105],
-    ["M9", 318.519, 16.105],
-    ["M9", 312.919, 6.105],
-    ["M9", 312.919, 11.105],
-    ["M9", 312.919, 16.105],
-    ["M9", 307.319, 6.105],
-    ["M9", 307.319, 11.105],
-    ["M9", 307.319, 16.105],
-    ["M9", 318.519, 56.105],
-    ["M9", 318.519, 61.105],
-    ["M9", 318.519, 66.105],
-    ["M9", 312.919, 56.105],
-    ["M9", 312.919, 61.105],
-    ["M9", 312.919, 66.105],
-    ["M9", 307.319, 56.105],
-    ["M9", 307.319, 61.105],
-    ["M9", 307.319, 66.105],
-    ["M9", 318.519, 106.105],
-    ["M9", 318.519, 111.105],
-    ["M9", 318.519, 116.105],
-    ["M9", 312.919, 106.105],
-    ["M9", 312.919, 111.105],
-    ["M9", 312.919, 116.105],
-    ["M9", 307.319, 106.105],
-    ["M9", 307.319, 111.105],
-    ["M9", 307.319, 116.105],
-    ["M9", 318.519, 156.105],
-    ["M9", 318.519, 161.105],
-    ["M9", 318.519, 166.105],
-    ["M9", 312.919, 156.105],
-    ["M9", 312.919, 161.105],
-    ["M9", 312.919, 166.105],
-    ["M9", 307.319, 156.105],
-    ["M9", 307.319, 161.105],
-    ["M9", 307.319, 166.105],
-    ["M9", 318.519, 206.105],
-    ["M9", 318.519, 211.105],
-    ["M9", 318.519, 216.105],
-    ["M9", 312.919, 206.105],
-    ["M9", 312.919, 211.105],
-    ["M9", 312.919, 216.105],
-    ["M9", 307.319, 206.105],
-    ["M9", 307.319, 211.105],
-    ["M9", 307.319, 216.105],
+    ["M9", 23.028, 9.075],
+    ["M9", 23.028, 14.075],
+    ["M9", 23.028, 19.075],
+    ["M9", 17.428, 9.075],
+    ["M9", 17.428, 14.075],
+    ["M9", 17.428, 19.075],
+    ["M9", 11.828, 9.075],
+    ["M9", 11.828, 14.075],
+    ["M9", 11.828, 19.075],
+    ["M9", 23.028, 59.075],
+    ["M9", 23.028, 64.075],
+    ["M9", 23.028, 69.075],
+    ["M9", 17.428, 59.075],
+    ["M9", 17.428, 64.075],
+    ["M9", 17.428, 69.075],
+    ["M9", 11.828, 59.075],
+    ["M9", 11.828, 64.075],
+    ["M9", 11.828, 69.075],
+    ["M9", 23.028, 109.075],
+    ["M9", 23.028, 114.075],
+    ["M9", 23.028, 119.075],
+    ["M9", 17.428, 109.075],
+    ["M9", 17.428, 114.075],
+    ["M9", 17.428, 119.075],
+    ["M9", 11.828, 109.075],
+    ["M9", 11.828, 114.075],
+    ["M9", 11.828, 119.075],
+    ["M9", 23.028, 159.075],
+    ["M9", 23.028, 164.075],
+    ["M9", 23.028, 169.075],
+    ["M9", 17.428, 159.075],
+    ["M9", 17.428, 164.075],
+    ["M9", 17.428, 169.075],
+    ["M9", 11.828, 159.075],
+    ["M9", 11.828, 164.075],
+    ["M9", 11.828, 169.075],
+    ["M9", 23.028, 209.075],
+    ["M9", 23.028, 214.075],
+    ["M9", 23.028, 219.075],
+    ["M9", 17.428, 209.075],
+    ["M9", 17.428, 214.075],
+    ["M9", 17.428, 219.075],
+    ["M9", 11.828, 209.075],
+    ["M9", 11.828, 214.075],
+    ["M9", 11.828, 219.075],
+    ["M9", 73.028, 9.075],
+    ["M9", 73.028, 14.075],
+    ["M9", 73.028, 19.075],
+    ["M9", 67.428, 9.075],
+    ["M9", 67.428, 14.075],
+    ["M9", 67.428, 19.075],
+    ["M9", 61.828, 9.075],
+    ["M9", 61.828, 14.075],
+    ["M9", 61.828, 19.075],
+    ["M9", 73.028, 59.075],
+    ["M9", 73.028, 64.075],
+    ["M9", 73.028, 69.075],
+    ["M9", 67.428, 59.075],
+    ["M9", 67.428, 64.075],
+    ["M9", 67.428, 69.075],
+    ["M9", 61.828, 59.075],
+    ["M9", 61.828, 64.075],
+    ["M9", 61.828, 69.075],
+    ["M9", 73.028, 109.075],
+    ["M9", 73.028, 114.075],
+    ["M9", 73.028, 119.075],
+    ["M9", 67.428, 109.075],
+    ["M9", 67.428, 114.075],
+    ["M9", 67.428, 119.075],
+    ["M9", 61.828, 109.075],
+    ["M9", 61.828, 114.075],
+    ["M9", 61.828, 119.075],
+    ["M9", 73.028, 159.075],
+    ["M9", 73.028, 164.075],
+    ["M9", 73.028, 169.075],
+    ["M9", 67.428, 159.075],
+    ["M9", 67.428, 164.075],
+    ["M9", 67.428, 169.075],
+    ["M9", 61.828, 159.075],
+    ["M9", 61.828, 164.075],
+    ["M9", 61.828, 169.075],
+    ["M9", 73.028, 209.075],
+    ["M9", 73.028, 214.075],
+    ["M9", 73.028, 219.075],
+    ["M9", 67.428, 209.075],
+    ["M9", 67.428, 214.075],
+    ["M9", 67.428, 219.075],
+    ["M9", 61.828, 209.075],
+    ["M9", 61.828, 214.075],
+    ["M9", 61.828, 219.075],
+    ["M9", 123.028, 9.075],
+    ["M9", 123.028, 14.075],
+    ["M9", 123.028, 19.075],
+    ["M9", 117.428, 9.075],
+    ["M9", 117.428, 14.075],
+    ["M9", 117.428, 19.075],
+    ["M9", 111.828, 9.075],
+    ["M9", 111.828, 14.075],
+    ["M9", 111.828, 19.075],
+    ["M9", 123.028, 59.075],
+    ["M9", 123.028, 64.075],
+    ["M9", 123.028, 69.075],
+    ["M9", 117.428, 59.075],
+    ["M9", 117.428, 64.075],
+    ["M9", 117.428, 69.075],
+    ["M9", 111.828, 59.075],
+    ["M9", 111.828, 64.075],
+    ["M9", 111.828, 69.075],
+    ["M9", 123.028, 109.075],
+    ["M9", 123.028, 114.075],
+    ["M9", 123.028, 119.075],
+    ["M9", 117.428, 109.075],
+    ["M9", 117.428, 114.075],
+    ["M9", 117.428, 119.075],
+    ["M9", 111.828, 109.075],
+    ["M9", 111.828, 114.075],
+    ["M9", 111.828, 119.075],
+    ["M9", 123.028, 159.075],
+    ["M9", 123.028, 164.075],
+    ["M9", 123.028, 169.075],
+    ["M9", 117.428, 159.075],
+    ["M9", 117.428, 164.075],
+    ["M9", 117.428, 169.075],
+    ["M9", 111.828, 159.075],
+    ["M9", 111.828, 164.075],
+    ["M9", 111.828, 169.075],
+    ["M9", 123.028, 209.075],
+    ["M9", 123.028, 214.075],
+    ["M9", 123.028, 219.075],
+    ["M9", 117.428, 209.075],
+    ["M9", 117.428, 214.075],
+    ["M9", 117.428, 219.075],
+    ["M9", 111.828, 209.075],
+    ["M9", 111.828, 214.075],
+    ["M9", 111.828, 219.075],
+    ["M9", 173.028, 9.075],
+    ["M9", 173.028, 14.075],
+    ["M9", 173.028, 19.075],
+    ["M9", 167.428, 9.075],
+    ["M9", 167.428, 14.075],
+    ["M9", 167.428, 19.075],
+    ["M9", 161.828, 9.075],
+    ["M9", 161.828, 14.075],
+    ["M9", 161.828, 19.075],
+    ["M9", 173.028, 59.075],
+    ["M9", 173.028, 64.075],
+    ["M9", 173.028, 69.075],
+    ["M9", 167.428, 59.075],
+    ["M9", 167.428, 64.075],
+    ["M9", 167.428, 69.075],
+    ["M9", 161.828, 59.075],
+    ["M9", 161.828, 64.075],
+    ["M9", 161.828, 69.075],
+    ["M9", 173.028, 109.075],
+    ["M9", 173.028, 114.075],
+    ["M9", 173.028, 119.075],
+    ["M9", 167.428, 109.075],
+    ["M9", 167.428, 114.075],
+    ["M9", 167.428, 119.075],
+    ["M9", 161.828, 109.075],
+    ["M9", 161.828, 114.075],
+    ["M9", 161.828, 119.075],
+    ["M9", 173.028, 159.075],
+    ["M9", 173.028, 164.075],
+    ["M9", 173.028, 169.075],
+    ["M9", 167.428, 159.075],
+    ["M9", 167.428, 164.075],
+    ["M9", 167.428, 169.075],
+    ["M9", 161.828, 159.075],
+    ["M9", 161.828, 164.075],
+    ["M9", 161.828, 169.075],
+    ["M9", 173.028, 209.075],
+    ["M9", 173.028, 214.075],
+    ["M9", 173.028, 219.075],
+    ["M9", 167.428, 209.075],
+    ["M9", 167.428, 214.075],
+    ["M9", 167.428, 219.075],
+    ["M9", 161.828, 209.075],
+    ["M9", 161.828, 214.075],
+    ["M9", 161.828, 219.075],
+    ["M9", 223.028, 9.075],
+    ["M9", 223.028, 14.075],
+    ["M9", 223.028, 19.075],
+    ["M9", 217.428, 9.075],
+    ["M9", 217.428, 14.075],
+    ["M9", 217.428, 19.075],
+    ["M9", 211.828, 9.075],
+    ["M9", 211.828, 14.075],
+    ["M9", 211.828, 19.075],
+    ["M9", 223.028, 59.075],
+    ["M9", 223.028, 64.075],
+    ["M9", 223.028, 69.075],
+    ["M9", 217.428, 59.075],
+    ["M9", 217.428, 64.075],
+    ["M9", 217.428, 69.075],
+    ["M9", 211.828, 59.075],
+    ["M9", 211.828, 64.075],
+    ["M9", 211.828, 69.075],
+    ["M9", 223.028, 109.075],
+    ["M9", 223.028, 114.075],
+    ["M9", 223.028, 119.075],
+    ["M9", 217.428, 109.075],
+    ["M9", 217.428, 114.075],
+    ["M9", 217.428, 119.075],
+    ["M9", 211.828, 109.075],
+    ["M9", 211.828, 114.075],
+    ["M9", 211.828, 119.075],
+    ["M9", 223.028, 159.075],
+    ["M9", 223.028, 164.075],
+    ["M9", 223.028, 169.075],
+    ["M9", 217.428, 159.075],
+    ["M9", 217.428, 164.075],
+    ["M9", 217.428, 169.075],
+    ["M9", 211.828, 159.075],
+    ["M9", 211.828, 164.075],
+    ["M9", 211.828, 169.075],
+    ["M9", 223.028, 209.075],
+    ["M9", 223.028, 214.075],
+    ["M9", 223.028, 219.075],
+    ["M9", 217.428, 209.075],
+    ["M9", 217.428, 214.075],
+    ["M9", 217.428, 219.075],
+    ["M9", 211.828, 209.075],
+    ["M9", 211.828, 214.075],
+    ["M9", 211.828, 219.075],
+    ["M9", 273.028, 9.075],
+    ["M9", 273.028, 14.075],
+    ["M9", 273.028, 19.075],
+    ["M9", 267.428, 9.075],
+    ["M9", 267.428, 14.075],
+    ["M9", 267.428, 19.075],
+    ["M9", 261.828, 9.075],
+    ["M9", 261.828, 14.075],
+    ["M9", 261.828, 19.075],
+    ["M9", 273.028, 59.075],
+    ["M9", 273.028, 64.075],
+    ["M9", 273.028, 69.075],
+    ["M9", 267.428, 59.075],
+    ["M9", 267.428, 64.075],
+    ["M9", 267.428, 69.075],
+    ["M9", 261.828, 59.075],
+    ["M9", 261.828, 64.075],
+    ["M9", 261.828, 69.075],
+    ["M9", 273.028, 109.075],
+    ["M9", 273.028, 114.075],
+    ["M9", 273.028, 119.075],
+    ["M9", 267.428, 109.075],
+    ["M9", 267.428, 114.075],
+    ["M9", 267.428, 119.075],
+    ["M9", 261.828, 109.075],
+    ["M9", 261.828, 114.075],
+    ["M9", 261.828, 119.075],
+    ["M9", 273.028, 159.075],
+    ["M9", 273.028, 164.075],
+    ["M9", 273.028, 169.075],
+    ["M9", 267.428, 159.075],
+    ["M9", 267.428, 164.075],
+    ["M9", 267.428, 169.075],
+    ["M9", 261.828, 159.075],
+    ["M9", 261.828, 164.075],
+    ["M9", 261.828, 169.075],
+    ["M9", 273.028, 209.075],
+    ["M9", 273.028, 214.075],
+    ["M9", 273.028, 219.075],
+    ["M9", 267.428, 209.075],
+    ["M9", 267.428, 214.075],
+    ["M9", 267.428, 219.075],
+    ["M9", 261.828, 209.075],
+    ["M9", 261.828, 214.075],
+    ["M9", 261.828, 219.075],
+    ["M9", 323.028, 9.075],
+    ["M9", 323.028, 14.075],
+    ["M9", 323.028, 19.075],
+    ["M9", 317.428, 9.075],
+    ["M9", 317.428, 14.075],
+    ["M9", 317.428, 19.075],
+    ["M9", 311.828, 9.075],
+    ["M9", 311.828, 14.075],
+    ["M9", 311.828, 19.075],
+    ["M9", 323.028, 59.075],
+    ["M9", 323.028, 64.075],
+    ["M9", 323.028, 69.075],
+    ["M9", 317.428, 59.075],
+    ["M9", 317.428, 64.075],
+    ["M9", 317.428, 69.075],
+    ["M9", 311.828, 59.075],
+    ["M9", 311.828, 64.075],
+    ["M9", 311.828, 69.075],
+    ["M9", 323.028, 109.075],
+    ["M9", 323.028, 114.075],
+    ["M9", 323.028, 119.075],
+    ["M9", 317.428, 109.075],
+    ["M9", 317.428, 114.075],
+    ["M9", 317.428, 119.075],
+    ["M9", 311.828, 109.075],
+    ["M9", 311.828, 114.075],
+    ["M9", 311.828, 119.075],
+    ["M9", 323.028, 159.075],
+    ["M9", 323.028, 164.075],
+    ["M9", 323.028, 169.075],
+    ["M9", 317.428, 159.075],
+    ["M9", 317.428, 164.075],
+    ["M9", 317.428, 169.075],
+    ["M9", 311.828, 159.075],
+    ["M9", 311.828, 164.075],
+    ["M9", 311.828, 169.075],
+    ["M9", 323.028, 209.075],
+    ["M9", 323.028, 214.075],
+    ["M9", 323.028, 219.075],
+    ["M9", 317.428, 209.075],
+    ["M9", 317.428, 214.075],
+    ["M9", 317.428, 219.075],
+    ["M9", 311.828, 209.075],
+    ["M9", 311.828, 214.075],
+    ["M9", 311.828, 219.075],
 ]
 sources.VSS = [
-    ["M9", 43.519, 31.105],
-    ["M9", 43.519, 36.105],
-    ["M9", 43.519, 41.105],
-    ["M9", 37.919, 31.105],
-    ["M9", 37.919, 36.105],
-    ["M9", 37.919, 41.105],
-    ["M9", 32.319, 31.105],
-    ["M9", 32.319, 36.105],
-    ["M9", 32.319, 41.105],
-    ["M9", 43.519, 81.105],
-    ["M9", 43.519, 86.105],
-    ["M9", 43.519, 91.105],
-    ["M9", 37.919, 81.105],
-    ["M9", 37.919, 86.105],
-    ["M9", 37.919, 91.105],
-    ["M9", 32.319, 81.105],
-    ["M9", 32.319, 86.105],
-    ["M9", 32.319, 91.105],
-    ["M9", 43.519, 131.105],
-    ["M9", 43.519, 136.105],
-    ["M9", 43.519, 141.105],
-    ["M9", 37.919, 131.105],
-    ["M9", 37.919, 136.105],
-    ["M9", 37.919, 141.105],
-    ["M9", 32.319, 131.105],
-    ["M9", 32.319, 136.105],
-    ["M9", 32.319, 141.105],
-    ["M9", 43.519, 181.105],
-    ["M9", 43.519, 186.105],
-    ["M9", 43.519, 191.105],
-    ["M9", 37.919, 181.105],
-    ["M9", 37.919, 186.105],
-    ["M9", 37.919, 191.105],
-    ["M9", 32.319, 181.105],
-    ["M9", 32.319, 186.105],
-    ["M9", 32.319, 191.105],
-    ["M9", 93.519, 31.105],
-    ["M9", 93.519, 36.105],
-    ["M9", 93.519, 41.105],
-    ["M9", 87.919, 31.105],
-    ["M9", 87.919, 36.105],
-    ["M9", 87.919, 41.105],
-    ["M9", 82.319, 31.105],
-    ["M9", 82.319, 36.105],
-    ["M9", 82.319, 41.105],
-    ["M9", 93.519, 81.105],
-    ["M9", 93.519, 86.105],
-    ["M9", 93.519, 91.105],
-    ["M9", 87.919, 81.105],
-    ["M9", 87.919, 86.105],
-    ["M9", 87.919, 91.105],
-    ["M9", 82.319, 81.105],
-    ["M9", 82.319, 86.105],
-    ["M9", 82.319, 91.105],
-    ["M9", 93.519, 131.105],
-    ["M9", 93.519, 136.105],
-    ["M9", 93.519, 141.105],
-    ["M9", 87.919, 131.105],
-    ["M9", 87.919, 136.105],
-    ["M9", 87.919, 141.105],
-    ["M9", 82.319, 131.105],
-    ["M9", 82.319, 136.105],
-    ["M9", 82.319, 141.105],
-    ["M9", 93.519, 181.105],
-    ["M9", 93.519, 186.105],
-    ["M9", 93.519, 191.105],
-    ["M9", 87.919, 181.105],
-    ["M9", 87.919, 186.105],
-    ["M9", 87.919, 191.105],
-    ["M9", 82.319, 181.105],
-    ["M9", 82.319, 186.105],
-    ["M9", 82.319, 191.105],
-    ["M9", 143.519, 31.105],
-    ["M9", 143.519, 36.105],
-    ["M9", 143.519, 41.105],
-    ["M9", 137.919, 31.105],
-    ["M9", 137.919, 36.105],
-    ["M9", 137.919, 41.105],
-    ["M9", 132.319, 31.105],
-    ["M9", 132.319, 36.105],
-    ["M9", 132.319, 41.105],
-    ["M9", 143.519, 81.105],
-    ["M9", 143.519, 86.105],
-    ["M9", 143.519, 91.105],
-    ["M9", 137.919, 81.105],
-    ["M9", 137.919, 86.105],
-    ["M9", 137.919, 91.105],
-    ["M9", 132.319, 81.105],
-    ["M9", 132.319, 86.105],
-    ["M9", 132.319, 91.105],
-    ["M9", 143.519, 131.105],
-    ["M9", 143.519, 136.105],
-    ["M9", 143.519, 141.105],
-    ["M9", 137.919, 131.105],
-    ["M9", 137.919, 136.105],
-    ["M9", 137.919, 141.105],
-    ["M9", 132.319, 131.105],
-    ["M9", 132.319, 136.105],
-    ["M9", 132.319, 141.105],
-    ["M9", 143.519, 181.105],
-    ["M9", 143.519, 186.105],
-    ["M9", 143.519, 191.105],
-    ["M9", 137.919, 181.105],
-    ["M9", 137.919, 186.105],
-    ["M9", 137.919, 191.105],
-    ["M9", 132.319, 181.105],
-    ["M9", 132.319, 186.105],
-    ["M9", 132.319, 191.105],
-    ["M9", 193.519, 31.105],
-    ["M9", 193.519, 36.105],
-    ["M9", 193.519, 41.105],
-    ["M9", 187.919, 31.105],
-    ["M9", 187.919, 36.105],
-    ["M9", 187.919, 41.105],
-    ["M9", 182.319, 31.105],
-    ["M9", 182.319, 36.105],
-    ["M9", 182.319, 41.105],
-    ["M9", 193.519, 81.105],
-    ["M9", 193.519, 86.105],
-    ["M9", 193.519, 91.105],
-    ["M9", 187.919, 81.105],
-    ["M9", 187.919, 86.105],
-    ["M9", 187.919, 91.105],
-    ["M9", 182.319, 81.105],
-    ["M9", 182.319, 86.105],
-    ["M9", 182.319, 91.105],
-    ["M9", 193.519, 131.105],
-    ["M9", 193.519, 136.105],
-    ["M9", 193.519, 141.105],
-    ["M9", 187.919, 131.105],
-    ["M9", 187.919, 136.105],
-    ["M9", 187.919, 141.105],
-    ["M9", 182.319, 131.105],
-    ["M9", 182.319, 136.105],
-    ["M9", 182.319, 141.105],
-    ["M9", 193.519, 181.105],
-    ["M9", 193.519, 186.105],
-    ["M9", 193.519, 191.105],
-    ["M9", 187.919, 181.105],
-    ["M9", 187.919, 186.105],
-    ["M9", 187.919, 191.105],
-    ["M9", 182.319, 181.105],
-    ["M9", 182.319, 186.105],
-    ["M9", 182.319, 191.105],
-    ["M9", 243.519, 31.105],
-    ["M9", 243.519, 36.105],
-    ["M9", 243.519, 41.105],
-    ["M9", 237.919, 31.105],
-    ["M9", 237.919, 36.105],
-    ["M9", 237.919, 41.105],
-    ["M9", 232.319, 31.105],
-    ["M9", 232.319, 36.105],
-    ["M9", 232.319, 41.105],
-    ["M9", 243.519, 81.105],
-    ["M9", 243.519, 86.105],
-    ["M9", 243.519, 91.105],
-    ["M9", 237.919, 81.105],
-    ["M9", 237.919, 86.105],
-    ["M9", 237.919, 91.105],
-    ["M9", 232.319, 81.105],
-    ["M9", 232.319, 86.105],
-    ["M9", 232.319, 91.105],
-    ["M9", 243.519, 131.105],
-    ["M9", 243.519, 136.105],
-    ["M9", 243.519, 141.105],
-    ["M9", 237.919, 131.105],
-    ["M9", 237.919, 136.105],
-    ["M9", 237.919, 141.105],
-    ["M9", 232.319, 131.105],
-    ["M9", 232.319, 136.105],
-    ["M9", 232.319, 141.105],
-    ["M9", 243.519, 181.105],
-    ["M9", 243.519, 186.105],
-    ["M9", 243.519, 191.105],
-    ["M9", 237.919, 181.105],
-    ["M9", 237.919, 186.105],
-    ["M9", 237.919, 191.105],
-    ["M9", 232.319, 181.105],
-    ["M9", 232.319, 186.105],
-    ["M9", 232.319, 191.105],
-    ["M9", 293.519, 31.105],
-    ["M9", 293.519, 36.105],
-    ["M9", 293.519, 41.105],
-    ["M9", 287.919, 31.105],
-    ["M9", 287.919, 36.105],
-    ["M9", 287.919, 41.105],
-    ["M9", 282.319, 31.105],
-    ["M9", 282.319, 36.105],
-    ["M9", 282.319, 41.105],
-    ["M9", 293.519, 81.105],
-    ["M9", 293.519, 86.105],
-    ["M9", 293.519, 91.105],
-    ["M9", 287.919, 81.105],
-    ["M9", 287.919, 86.105],
-    ["M9", 287.919, 91.105],
-    ["M9", 282.319, 81.105],
-    ["M9", 282.319, 86.105],
-    ["M9", 282.319, 91.105],
-    ["M9", 293.519, 131.105],
-    ["M9", 293.519, 136.105],
-    ["M9", 293.519, 141.105],
-    ["M9", 287.919, 131.105],
-    ["M9", 287.919, 136.105],
-    ["M9", 287.919, 141.105],
-    ["M9", 282.319, 131.105],
-    ["M9", 282.319, 136.105],
-    ["M9", 282.319, 141.105],
-    ["M9", 293.519, 181.105],
-    ["M9", 293.519, 186.105],
-    ["M9", 293.519, 191.105],
-    ["M9", 287.919, 181.105],
-    ["M9", 287.919, 186.105],
-    ["M9", 287.919, 191.105],
-    ["M9", 282.319, 181.105],
-    ["M9", 282.319, 186.105],
-    ["M9", 282.319, 191.105],
-    ["M9", 343.519, 31.105],
-    ["M9", 343.519, 36.105],
-    ["M9", 343.519, 41.105],
-    ["M9", 337.919, 31.105],
-    ["M9", 337.919, 36.105],
-    ["M9", 337.919, 41.105],
-    ["M9", 332.319, 31.105],
-    ["M9", 332.319, 36.105],
-    ["M9", 332.319, 41.105],
-    ["M9", 343.519, 81.105],
-    ["M9", 343.519, 86.105],
-    ["M9", 343.519, 91.105],
-    ["M9", 337.919, 81.105],
-    ["M9", 337.919, 86.105],
-    ["M9", 337.919, 91.105],
-    ["M9", 332.319, 81.105],
-    ["M9", 332.319, 86.105],
-    ["M9", 332.319, 91.105],
-    ["M9", 343.519, 131.105],
-    ["M9", 343.519, 136.105],
-    ["M9", 343.519, 141.105],
-    ["M9", 337.919, 131.105],
-    ["M9", 337.919, 136.105],
-    ["M9", 337.919, 141.105],
-    ["M9", 332.319, 131.105],
-    ["M9", 332.319, 136.105],
-    ["M9", 332.319, 141.105],
-    ["M9", 343.519, 181.105],
-    ["M9", 343.519, 186.105],
-    ["M9", 343.519, 191.105],
-    ["M9", 337.919, 181.105],
-    ["M9", 337.919, 186.105],
-    ["M9", 337.919, 191.105],
-    ["M9", 332.319, 181.105],
-    ["M9", 332.319, 186.105],
-    ["M9", 332.319, 191.105],
+    ["M9", 48.028, 34.075],
+    ["M9", 48.028, 39.075],
+    ["M9", 48.028, 44.075],
+    ["M9", 42.428, 34.075],
+    ["M9", 42.428, 39.075],
+    ["M9", 42.428, 44.075],
+    ["M9", 36.828, 34.075],
+    ["M9", 36.828, 39.075],
+    ["M9", 36.828, 44.075],
+    ["M9", 48.028, 84.075],
+    ["M9", 48.028, 89.075],
+    ["M9", 48.028, 94.075],
+    ["M9", 42.428, 84.075],
+    ["M9", 42.428, 89.075],
+    ["M9", 42.428, 94.075],
+    ["M9", 36.828, 84.075],
+    ["M9", 36.828, 89.075],
+    ["M9", 36.828, 94.075],
+    ["M9", 48.028, 134.075],
+    ["M9", 48.028, 139.075],
+    ["M9", 48.028, 144.075],
+    ["M9", 42.428, 134.075],
+    ["M9", 42.428, 139.075],
+    ["M9", 42.428, 144.075],
+    ["M9", 36.828, 134.075],
+    ["M9", 36.828, 139.075],
+    ["M9", 36.828, 144.075],
+    ["M9", 48.028, 184.075],
+    ["M9", 48.028, 189.075],
+    ["M9", 48.028, 194.075],
+    ["M9", 42.428, 184.075],
+    ["M9", 42.428, 189.075],
+    ["M9", 42.428, 194.075],
+    ["M9", 36.828, 184.075],
+    ["M9", 36.828, 189.075],
+    ["M9", 36.828, 194.075],
+    ["M9", 98.028, 34.075],
+    ["M9", 98.028, 39.075],
+    ["M9", 98.028, 44.075],
+    ["M9", 92.428, 34.075],
+    ["M9", 92.428, 39.075],
+    ["M9", 92.428, 44.075],
+    ["M9", 86.828, 34.075],
+    ["M9", 86.828, 39.075],
+    ["M9", 86.828, 44.075],
+    ["M9", 98.028, 84.075],
+    ["M9", 98.028, 89.075],
+    ["M9", 98.028, 94.075],
+    ["M9", 92.428, 84.075],
+    ["M9", 92.428, 89.075],
+    ["M9", 92.428, 94.075],
+    ["M9", 86.828, 84.075],
+    ["M9", 86.828, 89.075],
+    ["M9", 86.828, 94.075],
+    ["M9", 98.028, 134.075],
+    ["M9", 98.028, 139.075],
+    ["M9", 98.028, 144.075],
+    ["M9", 92.428, 134.075],
+    ["M9", 92.428, 139.075],
+    ["M9", 92.428, 144.075],
+    ["M9", 86.828, 134.075],
+    ["M9", 86.828, 139.075],
+    ["M9", 86.828, 144.075],
+    ["M9", 98.028, 184.075],
+    ["M9", 98.028, 189.075],
+    ["M9", 98.028, 194.075],
+    ["M9", 92.428, 184.075],
+    ["M9", 92.428, 189.075],
+    ["M9", 92.428, 194.075],
+    ["M9", 86.828, 184.075],
+    ["M9", 86.828, 189.075],
+    ["M9", 86.828, 194.075],
+    ["M9", 148.028, 34.075],
+    ["M9", 148.028, 39.075],
+    ["M9", 148.028, 44.075],
+    ["M9", 142.428, 34.075],
+    ["M9", 142.428, 39.075],
+    ["M9", 142.428, 44.075],
+    ["M9", 136.828, 34.075],
+    ["M9", 136.828, 39.075],
+    ["M9", 136.828, 44.075],
+    ["M9", 148.028, 84.075],
+    ["M9", 148.028, 89.075],
+    ["M9", 148.028, 94.075],
+    ["M9", 142.428, 84.075],
+    ["M9", 142.428, 89.075],
+    ["M9", 142.428, 94.075],
+    ["M9", 136.828, 84.075],
+    ["M9", 136.828, 89.075],
+    ["M9", 136.828, 94.075],
+    ["M9", 148.028, 134.075],
+    ["M9", 148.028, 139.075],
+    ["M9", 148.028, 144.075],
+    ["M9", 142.428, 134.075],
+    ["M9", 142.428, 139.075],
+    ["M9", 142.428, 144.075],
+    ["M9", 136.828, 134.075],
+    ["M9", 136.828, 139.075],
+    ["M9", 136.828, 144.075],
+    ["M9", 148.028, 184.075],
+    ["M9", 148.028, 189.075],
+    ["M9", 148.028, 194.075],
+    ["M9", 142.428, 184.075],
+    ["M9", 142.428, 189.075],
+    ["M9", 142.428, 194.075],
+    ["M9", 136.828, 184.075],
+    ["M9", 136.828, 189.075],
+    ["M9", 136.828, 194.075],
+    ["M9", 198.028, 34.075],
+    ["M9", 198.028, 39.075],
+    ["M9", 198.028, 44.075],
+    ["M9", 192.428, 34.075],
+    ["M9", 192.428, 39.075],
+    ["M9", 192.428, 44.075],
+    ["M9", 186.828, 34.075],
+    ["M9", 186.828, 39.075],
+    ["M9", 186.828, 44.075],
+    ["M9", 198.028, 84.075],
+    ["M9", 198.028, 89.075],
+    ["M9", 198.028, 94.075],
+    ["M9", 192.428, 84.075],
+    ["M9", 192.428, 89.075],
+    ["M9", 192.428, 94.075],
+    ["M9", 186.828, 84.075],
+    ["M9", 186.828, 89.075],
+    ["M9", 186.828, 94.075],
+    ["M9", 198.028, 134.075],
+    ["M9", 198.028, 139.075],
+    ["M9", 198.028, 144.075],
+    ["M9", 192.428, 134.075],
+    ["M9", 192.428, 139.075],
+    ["M9", 192.428, 144.075],
+    ["M9", 186.828, 134.075],
+    ["M9", 186.828, 139.075],
+    ["M9", 186.828, 144.075],
+    ["M9", 198.028, 184.075],
+    ["M9", 198.028, 189.075],
+    ["M9", 198.028, 194.075],
+    ["M9", 192.428, 184.075],
+    ["M9", 192.428, 189.075],
+    ["M9", 192.428, 194.075],
+    ["M9", 186.828, 184.075],
+    ["M9", 186.828, 189.075],
+    ["M9", 186.828, 194.075],
+    ["M9", 248.028, 34.075],
+    ["M9", 248.028, 39.075],
+    ["M9", 248.028, 44.075],
+    ["M9", 242.428, 34.075],
+    ["M9", 242.428, 39.075],
+    ["M9", 242.428, 44.075],
+    ["M9", 236.828, 34.075],
+    ["M9", 236.828, 39.075],
+    ["M9", 236.828, 44.075],
+    ["M9", 248.028, 84.075],
+    ["M9", 248.028, 89.075],
+    ["M9", 248.028, 94.075],
+    ["M9", 242.428, 84.075],
+    ["M9", 242.428, 89.075],
+    ["M9", 242.428, 94.075],
+    ["M9", 236.828, 84.075],
+    ["M9", 236.828, 89.075],
+    ["M9", 236.828, 94.075],
+    ["M9", 248.028, 134.075],
+    ["M9", 248.028, 139.075],
+    ["M9", 248.028, 144.075],
+    ["M9", 242.428, 134.075],
+    ["M9", 242.428, 139.075],
+    ["M9", 242.428, 144.075],
+    ["M9", 236.828, 134.075],
+    ["M9", 236.828, 139.075],
+    ["M9", 236.828, 144.075],
+    ["M9", 248.028, 184.075],
+    ["M9", 248.028, 189.075],
+    ["M9", 248.028, 194.075],
+    ["M9", 242.428, 184.075],
+    ["M9", 242.428, 189.075],
+    ["M9", 242.428, 194.075],
+    ["M9", 236.828, 184.075],
+    ["M9", 236.828, 189.075],
+    ["M9", 236.828, 194.075],
+    ["M9", 298.028, 34.075],
+    ["M9", 298.028, 39.075],
+    ["M9", 298.028, 44.075],
+    ["M9", 292.428, 34.075],
+    ["M9", 292.428, 39.075],
+    ["M9", 292.428, 44.075],
+    ["M9", 286.828, 34.075],
+    ["M9", 286.828, 39.075],
+    ["M9", 286.828, 44.075],
+    ["M9", 298.028, 84.075],
+    ["M9", 298.028, 89.075],
+    ["M9", 298.028, 94.075],
+    ["M9", 292.428, 84.075],
+    ["M9", 292.428, 89.075],
+    ["M9", 292.428, 94.075],
+    ["M9", 286.828, 84.075],
+    ["M9", 286.828, 89.075],
+    ["M9", 286.828, 94.075],
+    ["M9", 298.028, 134.075],
+    ["M9", 298.028, 139.075],
+    ["M9", 298.028, 144.075],
+    ["M9", 292.428, 134.075],
+    ["M9", 292.428, 139.075],
+    ["M9", 292.428, 144.075],
+    ["M9", 286.828, 134.075],
+    ["M9", 286.828, 139.075],
+    ["M9", 286.828, 144.075],
+    ["M9", 298.028, 184.075],
+    ["M9", 298.028, 189.075],
+    ["M9", 298.028, 194.075],
+    ["M9", 292.428, 184.075],
+    ["M9", 292.428, 189.075],
+    ["M9", 292.428, 194.075],
+    ["M9", 286.828, 184.075],
+    ["M9", 286.828, 189.075],
+    ["M9", 286.828, 194.075],
+    ["M9", 348.028, 34.075],
+    ["M9", 348.028, 39.075],
+    ["M9", 348.028, 44.075],
+    ["M9", 342.428, 34.075],
+    ["M9", 342.428, 39.075],
+    ["M9", 342.428, 44.075],
+    ["M9", 336.828, 34.075],
+    ["M9", 336.828, 39.075],
+    ["M9", 336.828, 44.075],
+    ["M9", 348.028, 84.075],
+    ["M9", 348.028, 89.075],
+    ["M9", 348.028, 94.075],
+    ["M9", 342.428, 84.075],
+    ["M9", 342.428, 89.075],
+    ["M9", 342.428, 94.075],
+    ["M9", 336.828, 84.075],
+    ["M9", 336.828, 89.075],
+    ["M9", 336.828, 94.075],
+    ["M9", 348.028, 134.075],
+    ["M9", 348.028, 139.075],
+    ["M9", 348.028, 144.075],
+    ["M9", 342.428, 134.075],
+    ["M9", 342.428, 139.075],
+    ["M9", 342.428, 144.075],
+    ["M9", 336.828, 134.075],
+    ["M9", 336.828, 139.075],
+    ["M9", 336.828, 144.075],
+    ["M9", 348.028, 184.075],
+    ["M9", 348.028, 189.075],
+    ["M9", 348.028, 194.075],
+    ["M9", 342.428, 184.075],
+    ["M9", 342.428, 189.075],
+    ["M9", 342.428, 194.075],
+    ["M9", 336.828, 184.075],
+    ["M9", 336.828, 189.075],
+    ["M9", 336.828, 194.075],
 ]
