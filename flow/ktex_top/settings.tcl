@@ -40,6 +40,6 @@ set routing_adjustments {M2-M5 0.20 M6-M7 0.10}
 # tried, all on the M4 pins and the M6 tracks across the pairs, so the detailed router takes it on.
 set global_route_options {-allow_congestion -congestion_iterations 10}
 # The detailed route ends at pass 6. In run R1 it fell from 11,193 markers to 3,081 in
-# seven passes (57 minutes) and then by about 5% a pass, so the release takes the markers that
+# seven passes (an hour) and then by about 5% a pass, so the release takes the markers that
 # remain as DRC misses rather than run for hours.
 set detailed_route_options {-droute_end_iter 6}
