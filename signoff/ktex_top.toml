@@ -1,5 +1,8 @@
 include = ["signoff/ktex_top.limits.toml", "signoff/ktex_top.sources.toml"]
 design = "designs/ktex_top.json"
+# The top's layout is read flat with its four partitions, about four and a half times the
+# partition's content, so every tool gets four times its usual time.
+patience = 4
 
 [vars]
 pixel_views = "build/flow/ktex_pixel"
