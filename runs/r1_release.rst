@@ -74,7 +74,7 @@ The detailed route's markers by pass::
    pass     0     1     2     3     4     5     6     7     8     9    10    11    12
    markers 11193 6640  6958  4283  3606  3309  3081  2962  2849  2702  2427  2163  2066
 
-Passes 0 to 6 took 63 minutes, and passes 7 to 12 took 5 to 19 minutes each for about 5% each. The markers of pass 10 were mostly end-of-line keep-outs (1,077) and shorts (706) on M2 to M6. The flow now ends the top's detailed route at pass 6 and takes the rest as DRC misses (commit 73c54ba), so that a release run reaches sign-off.
+Passes 0 to 6 took 63 minutes, and passes 7 to 12 took 5 to 19 minutes each for about 5% each. The markers of pass 10 were mostly end-of-line keep-outs (1,077) and shorts (706) on M2 to M6, and all but one lay in the 12 um channel between the two north store macros (x 20 to 36 um), 2,208 of them in its upper 17 um (y 200 to 217 um), where the pins of both macros face the palette and held-beat registers. The south pair's channel, its mirror image, had one. The flow now ends the top's detailed route at pass 6 and takes the rest as DRC misses (commit 73c54ba), so that a release run reaches sign-off.
 
 Not run
 -------
