@@ -137,9 +137,10 @@ def model_outputs(paths):
 
 
 # CHAIN TRACE
-# A chain runs from a scan_in bit through buffers, inverters and assigns to an SI pin, and from
-# each scan flop's QN on to the next SI, until it reaches a scan_out bit. At the top a chain may
-# pass through a partition, which adds that partition chain's length and inversions.
+# A chain runs from a scan_in bit through buffers, inverters, assigns and the scan output gates
+# (an AND whose A pin carries the chain) to an SI pin, and from each scan flop's QN on to the next
+# SI, until it reaches a scan_out bit. At the top a chain may pass through a partition, which adds
+# that partition chain's length and inversions.
 def trace(module, outputs, inner):
     by_name = {name: connections for _, name, connections in module["instances"]}
     loads = {}
@@ -174,6 +175,8 @@ def trace(module, outputs, inner):
                     queue.append((connections["Y"][0], parity))
                 elif cell.startswith("INV") and pin == "A" and connections.get("Y"):
                     queue.append((connections["Y"][0], parity ^ 1))
+                elif cell.startswith("AND2") and pin == "A" and connections.get("Y"):
+                    queue.append((connections["Y"][0], parity))
         if len(found) > 1:
             fail(f"a chain forks after net {net}: {[item[1] for item in found][:4]}")
         return found[0] if found else None

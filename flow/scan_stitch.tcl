@@ -125,8 +125,14 @@ if {[info exists scan_output_gate]} {
         $gate setLocation [expr {max([$pin_box xMin] - 5 * [$block getDbUnitsPerMicron], [[$block getCoreArea] xMin])}] \
             [expr {min(max([$pin_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
         $gate setPlacementStatus PLACED
+
+        # The port keeps a net of its own name. A partition's chain ends on a net named after the
+        # port, and the port buffers found that net by name and drove it, which closed a loop
+        # through the gate and gave the chain end two drivers.
+        set port_name [$chain_end getName]
+        $chain_end rename "${port_name}_chain"
         $bterm disconnect
-        set output [odb::dbNet_create $block "[$chain_end getName]_gated"]
+        set output [odb::dbNet_create $block $port_name]
         $bterm connect $output
         [$gate findITerm A] connect $chain_end
         [$gate findITerm B] connect $enable
