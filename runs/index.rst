@@ -215,3 +215,36 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - 17,257 (18.1% SLVT)
      - ``t8_top_global_route_trials.rst``
+   * - R1 (top)
+     - ktex_top
+     - d4cf6f6
+     - clean ``make -j2 signoff``, stopped in detailed route after pass 12
+     - -116.4 (global route)
+     - -219
+     - -33.4 (FF, global route)
+     - 486
+     - 2,066 router markers
+     - 17,085 (18.2% SLVT)
+     - ``r1_release.rst``
+   * - R2 (partition)
+     - ktex_pixel
+     - c5fd1a9
+     - clean ``make -j2 signoff``: floorplan to GDS, ECO round, ``SIGNOFF PASS``
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``r2_release.rst``
+   * - R2 (top)
+     - ktex_top
+     - 73c54ba, sign-off on 3686a7b
+     - floorplan to GDS, sign-off (``SIGNOFF FAIL``) and own checks
+     - -108.1
+     - -140
+     - -32.2 (shift), -16.0 (FF)
+     - 738 (global route)
+     - 3,473 router markers, 483 DRC
+     - 17,257 (24.5% SLVT)
+     - ``r2_release.rst``

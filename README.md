@@ -2,37 +2,39 @@
 
 Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built for ASAP7 at 1.1 GHz and AEC-Q100 Grade 2. It takes one 2x2 quad of palettized texels a cycle on a 704-bit bus, looks each texel up in one of 16 palettes of 256 entries, expands the entry to ARGB8888, filters each pixel bilinearly and returns four pixels of 10 bits per channel on a 160-bit bus, 12 cycles later. The top level `ktex_top` holds the palette store (four 256x128 macros) and four copies of the hardened partition `ktex_pixel`, each with eight 256x32 palette buffers.
 
-![ktex_pixel after routing](doc/img/ktex_pixel_routed.png)
+![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: not signed off.** The partition `ktex_pixel` is routed and passes every sign-off check but one (one data pin over the slew limit), and several of the project's own checks are still open. The top `ktex_top` is placed and its clock tree is built, but its routing does not converge: the clock tree stage adds about 3,100 hold buffers for the partitions' internal clock insertion, and the west strip then overflows (runs T4 and T5). The top's tree has to be balanced against the partitions' insertion next. RTL freeze is not declared yet, because the top's store write path is still the worst setup path there. Open items, each with its figure, are in [signoff/pending](signoff/pending).
+**Status: not signed off.** The partition `ktex_pixel` gives `SIGNOFF PASS` in release run R2, and of the project's own checks only its clock-routing report fails (634 trunk segments below M5). The top `ktex_top` is routed to GDS but fails sign-off: 3,473 router markers remain in the channel between the north store pair, the clock tree misses its transition, skew and insertion targets, setup misses by 108 ps, the IR drop is far over its share, and the scan output gates formed loops in the final netlist (fixed in the flow after R2, not yet rebuilt). RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-| target | limit | ktex_pixel | ktex_top | run, commit |
+| target | limit | ktex_pixel | ktex_top | run |
 |---|---|---|---|---|
-| setup slack at SS, sign-off extraction | >= 0 | +21.3 ps | not routed | S2 at 6783c1b |
-| hold slack at FF, sign-off extraction | >= 0 | +5.2 ps | not routed | S2 |
-| setup slack after placement | >= -45 ps | +67.1 ps | -37.3 ps | P3 at 9e5e277, T5 at f517b82 |
-| max transition, data | 90 ps | 1 pin over, 96.4 ps | not routed | S2 |
-| clock transition at every tree pin | 60 ps | 84.6 ps at the macro clock pins | not routed | own check, S1 |
-| clock skew inside the level | 30 ps | 27.1 ps | 95.4 ps at clock tree | S1; own check |
-| insertion delay, top port to any register | 350 ps | 216 ps inside the partition | 478.7 ps at clock tree | S1; own check |
-| clock trunks on M5-M6 / M6-M7 | no exception | 503 exceptions | not routed | own check |
-| cells | 40,000 / 24,000 | 31,481 placed, 28,230 synthesized | 12,097 placed, about 19,500 after the clock tree | S1, T5, T3 |
-| SLVT share | <= 28% | 1.5% | 12.0% at clock tree | S1; own check |
-| partition utilization | 54% | 57.1% | | S1 |
-| plain channels | <= 12 um | | 12.036 um | own check at clock tree |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.63% | not run | S1, S2 |
-| power at the workload | estimate | 53.0 mW | not run | S1 |
-| DRC and LVS | clean | clean | not run | S1, S2 |
-| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | testbench, CI |
-| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | testbench, CI |
-| testbench, gate simulation, equivalence | pass | pass | bench and RTL pass | S1, CI |
-| coverage of lines and branches | 90% | pass | pass | CI |
-| mutants | 26 of 30, 14 of 20 | pass, 2 survivors | pass | CI |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL, 11 checks | R2 |
+| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | -108.1 ps (3 endpoints) | R2 |
+| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | -16.0 ps func, -32.2 ps shift | R2 |
+| setup slack after placement | >= -45 ps | +78.1 ps | +63.0 ps | R2 |
+| max transition, data | 90 ps | no pin over | 2,676 pins over, worst 405 ps | R2 |
+| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 224.6 ps, 142 pins over at SS | R2, own check |
+| clock skew inside the level | 30 ps | 25.1 ps | 99.8 ps flat | R2 |
+| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 413.0 ps flat | R2, own check |
+| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,156 of 3,398 segments | R2, own check |
+| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 17,257 routed, 6,659 synthesized | R2 |
+| SLVT share | <= 28% | 2.0% | 24.5% | R2, own check |
+| partition utilization | 54% | 53.6% | | R2, own check |
+| plain channels at the top | <= 12 um | | 11.958 um | R2, own check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 4.74% VDD, 11.5% VSS; 12.2% with the partition | R2 |
+| power at the workload (estimate) | | 53.3 mW | 257.6 mW with the partitions | R2 |
+| DRC and LVS | clean | clean | 483 DRC violations, 124 LVS shorts | R2 |
+| scan shift through every chain | pass | 4 chains pass | 16 of 20 chains fail (fixed after R2) | R2, own check |
+| flat timing across the hierarchy | >= 0 | | setup -126.4 ps, hold -16.0 ps | R2, own check |
+| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R2 bench |
+| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R2 bench |
+| coverage of lines and branches | 90% | 100% | 100% | R2 |
+| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R2 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-The runs behind each figure are recorded in [runs/index.rst](runs/index.rst). S1 and S2 are full `signoff run signoff/ktex_pixel.toml` runs on the routed partition, before and after the ECO's driver swaps. "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure.
+R2 is `make -j2 signoff` in a fresh clone, recorded in [runs/r2_release.rst](runs/r2_release.rst) with the commits it ran on (c5fd1a9 for the partition, 73c54ba and 3686a7b for the top). The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Tools
 
@@ -46,7 +48,7 @@ The project needs the installed `signoff` command (the project's sign-off, confi
 
 It runs `make ci` in about 6 minutes: the reference model's own checks, `signoff run --only lock,design,bench` at both levels, mutants and coverage at both levels, the partition's flow through placement, `signoff run --early` on both levels (the top with views of the placed partition), and the floorplan and scan check on the placed partition.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails if any of them fails. `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. It took 2 hours 51 minutes in run R2, at four threads a stage. `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
 
 ## Layout of the repository
 
