@@ -17,7 +17,9 @@ source flow/scan_stitch.tcl
 if {[file exists flow/$level/pins.tcl]} { source flow/$level/pins.tcl }
 
 # TIMING-DRIVEN PASS
-global_placement -density $place_density -timing_driven -routability_driven -skip_io
+# The top's pins now stand where they belong, so this pass weighs them; without them the input
+# registers of the west bus sat up to 45 um from their pins and their nets crossed the store pair.
+global_placement -density $place_density -timing_driven -routability_driven {*}$timing_pass_options
 
 if {[file exists flow/$level/store_registers.tcl]} { source flow/$level/store_registers.tcl }
 

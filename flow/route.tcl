@@ -16,6 +16,8 @@ foreach {layer adjustment} $routing_adjustments {
 
 # GLOBAL ROUTE
 # Without -allow_congestion among the level's options the router stops here on any overflow.
+# The router writes the report only when it finds congestion, so an old one is removed first.
+file delete -force $reports/7_route_congestion.rpt
 global_route -congestion_report_file $reports/7_route_congestion.rpt -verbose {*}$global_route_options
 source flow/clock_layers.tcl
 estimate_parasitics -global_routing

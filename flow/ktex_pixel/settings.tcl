@@ -4,6 +4,8 @@ set top_routing_layer M6
 set scan_chains 4
 set macro_halo 2.0
 set legal_displacement {150 90}
+# The partition is placed without its pins, as when it was signed off.
+set timing_pass_options {-skip_io}
 # Routed transitions of run P3 exceeded the placement estimate most on long nets (96.4 ps at the end
 # of 60 um from the pal_data[9] port buffer), so repair splits every net longer than 45 um.
 set repair_design_options {-max_wire_length 45}

@@ -5,6 +5,7 @@ set scan_output_gate AND2x2_ASAP7_75t_L
 set macro_halo 2.0
 set plain_channel 10.0
 set legal_displacement {150 90}
+set timing_pass_options {}
 
 # BUMPS
 set bump_pitch 50.0
