@@ -24,7 +24,7 @@ foreach name {VDD VSS} {
 }
 
 # SOURCE POINTS
-# Three points along each strap under a pad, at its centre and 5 um either side.
+# Five points along each strap under a pad, 3 um apart, stand for the pad's 16 um of contact.
 set points {VDD {} VSS {}}
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
@@ -36,7 +36,7 @@ for {set i 0} {$i < $columns} {incr i} {
         foreach strap [dict get $straps $name] {
             lassign $strap x_low y_low x_high y_high
             if {$x_high < $x - $reach || $x_low > $x + $reach} continue
-            foreach shift {-5000 0 5000} {
+            foreach shift {-6000 -3000 0 3000 6000} {
                 set point_y [expr {$y + $shift}]
                 if {$point_y < $y_low || $point_y > $y_high} continue
                 dict lappend points $name [format {["M9", %.3f, %.3f]} [expr {($x_low + $x_high) / 2000.0}] [expr {$point_y / 1000.0}]]
@@ -55,4 +55,4 @@ foreach name {VDD VSS} {
     puts $handle "\]"
 }
 close $handle
-puts "bumps: [expr {[llength [dict get $points VDD]] / 9}] VDD and [expr {[llength [dict get $points VSS]] / 9}] VSS pads"
+puts "bumps: [expr {[llength [dict get $points VDD]] / 15}] VDD and [expr {[llength [dict get $points VSS]] / 15}] VSS pads"

@@ -10,7 +10,9 @@ set timing_pass_options {}
 # BUMPS
 set bump_pitch 50.0
 set bump_size 16.0
-set bump_strap_offsets {-5.6 0.0 5.6}
+set bump_strap_offsets {-6.0 0.0 6.0}
+set bump_strap_width 2.0
+set mesh_width 2.0
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -37,10 +39,9 @@ set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 
 # ROUTING
 set routing_adjustments {M2-M5 0.20 M6-M7 0.10}
-# Over the store pairs the global router keeps a few thousand edges of overflow after every pass
-# tried, all on the M4 pins and the M6 tracks across the pairs, so the detailed router takes it on.
-set global_route_options {-allow_congestion -congestion_iterations 10}
-# The detailed route ends at pass 6. In run R1 it fell from 11,193 markers to 3,081 in
-# seven passes (an hour) and then by about 5% a pass, so the release takes the markers that
-# remain as DRC misses rather than run for hours.
-set detailed_route_options {-droute_end_iter 6}
+# A release run goes on to the detailed route even with overflow, so that every check is judged.
+set global_route_options {-allow_congestion}
+set detailed_route_options {-droute_end_iter 20}
+
+# ECO
+set eco_rounds 1
