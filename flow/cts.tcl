@@ -306,10 +306,13 @@ repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 
 # HOLD REPAIR
-# Scan shift paths share the tree, so the shift multiplexers are released for the hold repair,
-# and scan_en takes its shift-mode minimum delay.
+# Scan shift paths share the tree, so the shift multiplexers are released for the hold repair.
+# At the top scan_en also takes its shift-mode minimum delay, since its short paths to the store
+# registers missed shift hold by 32 ps in R2. The partition met shift hold without it.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival [get_property [lindex [all_clocks] 0] name]] -min 0 [get_ports scan_en]
+if {$level eq "ktex_top"} {
+    set_input_delay {*}[at_mean_arrival [get_property [lindex [all_clocks] 0] name]] -min 0 [get_ports scan_en]
+}
 if {[info exists hold_buffer_cells]} { unset_dont_use [get_lib_cells $hold_buffer_cells] }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]

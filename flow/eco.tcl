@@ -123,10 +123,13 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
     # Slew buffers split a register's output net, and a scan path on the same net then loses
     # the load that gave it hold margin, so hold is repaired in every round. The margin is small,
     # so that only paths near a miss get delay cells.
-    # scan_en takes its shift-mode minimum delay for this repair, so that its short paths to the
-    # scan multiplexers are held too (R2 missed shift hold by 32 ps at a scan enable pin).
+    # At the top scan_en takes its shift-mode minimum delay for this repair, as in the clock tree
+    # stage. In the partition the extra hold buffers left a scan enable pin without router access
+    # (DRT-1231) in run R4.
     unset_case_analysis [get_ports scan_en]
-    set_input_delay {*}[at_mean_arrival [get_property [lindex [all_clocks] 0] name]] -min 0 [get_ports scan_en]
+    if {$level eq "ktex_top"} {
+        set_input_delay {*}[at_mean_arrival [get_property [lindex [all_clocks] 0] name]] -min 0 [get_ports scan_en]
+    }
     repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     set_case_analysis 0 [get_ports scan_en]
 
