@@ -19,8 +19,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx12_ASAP7_75t_SL
 set clock_port_buffer BUFx12_ASAP7_75t_SL
-set clock_cluster_size 30
-set clock_cluster_diameter 50
+# Leaves of 30 registers reached 147 um across on the held-beat branch (134 ps at SS once routed).
+set clock_cluster_size 20
+set clock_cluster_diameter 30
 # Trunks cross the whole die here, so they are buffered at least every 60 um.
 set clock_tree_options {-distance_between_buffers 60}
 set clock_macro_cluster_size 8
