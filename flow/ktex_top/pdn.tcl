@@ -51,11 +51,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Each partition's M6 supply pins are reached by wide M7 straps over the whole partition, since the
+# Each partition's M6 supply pins are reached by dense M7 straps over the whole partition, since the
 # top routes no signal across it. The core grid's M7 straps alone left 13 mV between the mesh and
-# the pins in run R2.
+# the pins in run R2. The deck allows M7 at most 0.64 um wide.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells ktex_pixel -halo {1 1 1 1}
-add_pdn_stripe -grid partition -layer M7 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid partition -layer M7 -width 0.6 -spacing 0.3 -pitch 1.8 -offset 0.5
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}
 
