@@ -260,7 +260,7 @@ The top's width is the 52 um west strip, two partitions, one 10 um plain channel
 Top
 ~~~
 
-The west inputs are placed by group. The palette slices of ``west_data`` (bits 0 to 255 for the north store pair, 256 to 511 for the south pair) enter along their store pair, so that the palette register and the store's write multiplexers stay in the west strip's corners. The remaining inputs enter at the spine, the clock, reset and scan enable in its middle. Inside its region each pin is placed again after the first placement pass, beside the cells that it drives. Results and scan outputs leave on the east edge. After global placement, any palette or held-write register that the timing-driven pass left outside its store pair's corner is moved into it (213 of 1,024 in run T7e), since a few hundred of them otherwise sat on the spine and their write data crossed the die. Each scan output passes an AND with ``scan_en`` beside its pin, so the chain ends, some of them across the die from their pin, are timed in shift mode only. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
+The west inputs are placed by group. The palette slices of ``west_data`` (bits 0 to 255 for the north store pair, 256 to 511 for the south pair) enter along their store pair, so that the palette register and the store's write multiplexers stay in the west strip's corners. The remaining inputs enter at the spine, the clock, reset and scan enable in its middle. Inside its region each pin is placed again after the first placement pass, beside the cells that it drives, and the timing-driven pass then places the input registers beside their pins. Results and scan outputs leave on the east edge. After global placement, any palette or held-write register that the timing-driven pass left outside its store pair's corner is moved into it (213 of 1,024 in run T7e), since a few hundred of them otherwise sat on the spine and their write data crossed the die. Each scan output passes an AND with ``scan_en`` beside its pin, so the chain ends, some of them across the die from their pin, are timed in shift mode only. The store macros obstruct M1 to M4 only, so nets from the west input register cross them on M5 to M7. Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the grid, so the top has no horizontal signal layer above a partition, and every net from the west strip to a partition leaves through the west end of the spine.
 
 Spine tracks. About 730 nets cross the spine's west end: four pixel buses of 166 nets, the 45-net broadcast, scan and reset. The horizontal layers in the spine are M4 (48 nm pitch) and M6 (64 nm pitch):
 
@@ -343,6 +343,14 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps in the partitions with the partitions' supply pins on M6, and an M8-M9 mesh over the whole top joined down to the partitions' straps. The top is fed from a bump array, 50 um pitch for each rail with VDD and VSS offset by half a pitch, given to sign-off as points on the M9 straps under each 16 um bump.
+
+The mesh is sized for the partitions' current, about 85 mA a partition at SS, which sign-off injects at the centres of each partition's M6 supply pins:
+
+- M9: three 2 um straps under each bump column, 6 um apart, with five source points along each strap under a pad, 3 um apart.
+- M8: 2 um straps at 10 um for each rail (a fifth of the bump pitch), VSS 5 um above VDD, so that every bump row of either rail lies on a strap of its own rail.
+- M7: 0.6 um straps at 1.8 um over each partition (the deck allows M7 at most 0.64 um wide), joined to its M6 pins and to M8, since no top signal crosses a partition. Elsewhere the core's M7 straps are 0.544 um at 10.8 um, which leaves M7 to the top's routing in the spine and the strips.
+
+VSS drops more than VDD, worst at the partitions' pin centres: on R2's routed top this grid read 1.58% on VDD and 2.77% on VSS (``runs/t10_top_pins_and_grid.rst``). VDD has five bump rows and VSS four.
 
 Static IR drop is at most 3% per rail, shared as 2% for the top and 1% for a partition, because the drops of the levels add. The top's run must carry the partitions' current as well as its own: each ``ktex_pixel`` instance is loaded with the power of the partition's own sign-off run (its macros and its logic at the workload's activity), and a top run in which a partition has no load does not count. Power estimates at full rate are 2 mW for each 256x32 and 5 mW for each 256x128 macro (84 mW of macro power in all, 64 mW of it in the partitions), plus the logic at the workload's activity.
 

@@ -248,3 +248,69 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 3,473 router markers, 483 DRC
      - 17,257 (24.5% SLVT)
      - ``r2_release.rst``
+   * - X2
+     - ktex_top
+     - eef0830 with the top's timing-driven placement pass given its pins
+     - global route, on R2's netlist and partition views
+     - -44.2 (global route)
+     - -133
+     - -6.5 (FF, global route)
+     - none
+     - not run
+     - 14,002 (4.2% SLVT)
+     - ``t10_top_pins_and_grid.rst``
+   * - G0 to G16
+     - ktex_top
+     - eef0830, grid rebuilt in a scratch copy of R2's routed top
+     - static IR analysis (``analyze_power_grid``) in a scratch copy: 4.74% VDD and 11.47% VSS for R2's grid, 1.95% and 2.26% for G16
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - R2's
+     - ``t10_top_pins_and_grid.rst``
+   * - X3
+     - ktex_top
+     - the top flow of da50de0 without its clock-tree scan_en delay, on R2's netlist and partition views
+     - floorplan to GDS and sign-off (``SIGNOFF FAIL``: its pending rows were stale)
+     - +6.9 (flow), -1.7 (sign-off)
+     - -1.7
+     - +3.1 (flow)
+     - none
+     - 0 router markers; 179 M7.W.2 in sign-off DRC
+     - 13,960 (5.1% SLVT)
+     - ``t10_top_pins_and_grid.rst``
+   * - X6
+     - ktex_top
+     - d6ae817, on R2's netlist and partition views
+     - floorplan to GDS, sign-off (``SIGNOFF OPEN``) and own checks; R4's top repeated it exactly
+     - +4.1
+     - 0
+     - -0.008 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,207 (5.2% SLVT)
+     - ``r4_release.rst``
+   * - R4 (partition)
+     - ktex_pixel
+     - dff45e9 (clock tree stage on), da50de0 before
+     - ``make -j2 signoff``: floorplan to GDS, ECO round, ``SIGNOFF PASS``
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``r4_release.rst``
+   * - R4 (top)
+     - ktex_top
+     - d6ae817
+     - floorplan to GDS, ECO round, sign-off (``SIGNOFF OPEN``, 5 checks) and own checks
+     - +4.1
+     - 0
+     - -0.008 (FF, one endpoint)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,207 (5.2% SLVT)
+     - ``r4_release.rst``

@@ -15,3 +15,19 @@ ktex_pixel,setup_slack_ns,0.02229
 ktex_pixel,synth_cells,28230
 ktex_pixel,timed_endpoints,10331
 ktex_pixel,wire_length_um,130014
+ktex_top,bench_cycles,12796
+ktex_top,bench_latency_cycles,12
+ktex_top,bench_latency_spread_cycles,0
+ktex_top,bench_quads_per_kcycle,1000
+ktex_top,cell_area_um2,1988.99
+ktex_top,core_area_um2,80835.7
+ktex_top,die_area_um2,82101.1
+ktex_top,excepted_endpoints,0
+ktex_top,exceptions,1
+ktex_top,hold_slack_ns,-8e-06
+ktex_top,period_ns,0.909
+ktex_top,power_mw,255.041
+ktex_top,setup_slack_ns,0.004114
+ktex_top,synth_cells,6659
+ktex_top,timed_endpoints,15301
+ktex_top,wire_length_um,264540

@@ -4,37 +4,37 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: not signed off.** The partition `ktex_pixel` gives `SIGNOFF PASS` in release run R2, and of the project's own checks only its clock-routing report fails (634 trunk segments below M5). The top `ktex_top` is routed to GDS but fails sign-off: 3,473 router markers remain in the channel between the north store pair, the clock tree misses its transition, skew and insertion targets, setup misses by 108 ps, the IR drop is far over its share, and the scan output gates formed loops in the final netlist (fixed in the flow after R2, not yet rebuilt). RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
+**Status: not signed off.** In release run R4 the partition `ktex_pixel` gives `SIGNOFF PASS`, and of the project's own checks only its clock-routing report fails (634 trunk segments below M5). The top `ktex_top` is routed clean to GDS, and DRC, LVS, equivalence, structure and routing pass, but five sign-off checks stay open: the VSS drop is 2.76% against 2%, 30 clock tree pins exceed 60 ps, 58 data pins exceed 90 ps, one endpoint misses hold by 0.008 ps, and the record check had no top figures to compare with (they are now recorded). Flat timing across the hierarchy misses setup by 39.2 ps and hold by 15.0 ps, and the top's clock tree misses its skew and insertion targets. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target | limit | ktex_pixel | ktex_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL, 11 checks | R2 |
-| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | -108.1 ps (3 endpoints) | R2 |
-| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | -16.0 ps func, -32.2 ps shift | R2 |
-| setup slack after placement | >= -45 ps | +78.1 ps | +63.0 ps | R2 |
-| max transition, data | 90 ps | no pin over | 2,676 pins over, worst 405 ps | R2 |
-| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 224.6 ps, 142 pins over at SS | R2, own check |
-| clock skew inside the level | 30 ps | 25.1 ps | 99.8 ps flat | R2 |
-| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 413.0 ps flat | R2, own check |
-| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,156 of 3,398 segments | R2, own check |
-| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 17,257 routed, 6,659 synthesized | R2 |
-| SLVT share | <= 28% | 2.0% | 24.5% | R2, own check |
-| partition utilization | 54% | 53.6% | | R2, own check |
-| plain channels at the top | <= 12 um | | 11.958 um | R2, own check |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 4.74% VDD, 11.5% VSS; 12.2% with the partition | R2 |
-| power at the workload (estimate) | | 53.3 mW | 257.6 mW with the partitions | R2 |
-| DRC and LVS | clean | clean | 483 DRC violations, 124 LVS shorts | R2 |
-| scan shift through every chain | pass | 4 chains pass | 16 of 20 chains fail (fixed after R2) | R2, own check |
-| flat timing across the hierarchy | >= 0 | | setup -126.4 ps, hold -16.0 ps | R2, own check |
-| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R2 bench |
-| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R2 bench |
-| coverage of lines and branches | 90% | 100% | 100% | R2 |
-| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R2 |
+| sign-off verdict | SIGNOFF PASS | PASS | OPEN, 5 checks | R4 |
+| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | +4.1 ps | R4 |
+| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | -0.008 ps at one endpoint, both modes | R4 |
+| setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
+| max transition, data | 90 ps | no pin over | 58 pins over at SS, worst 134.9 ps | R4 |
+| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 104.1 ps, 53 pins over at SS | R4, own check |
+| clock skew inside the level | 30 ps | 25.1 ps | 53.7 ps in sign-off, 72.0 ps flat | R4 |
+| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 415.6 ps flat | R4, own check |
+| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,203 of 3,298 segments | R4, own check |
+| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,207 routed, 6,659 synthesized | R4 |
+| SLVT share | <= 28% | 2.0% | 5.2% | R4, own check |
+| partition utilization | 54% | 53.6% | | R4, own check |
+| plain channels at the top | <= 12 um | | 11.958 um | R4, own check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 1.55% VDD, 2.76% VSS; 3.53% VSS with the partition | R4 |
+| power at the workload (estimate) | | 53.3 mW | 255.0 mW with the partitions | R4 |
+| DRC and LVS | clean | clean | clean | R4 |
+| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R4, own check |
+| flat timing across the hierarchy | >= 0 | | setup -39.2 ps, hold -15.0 ps | R4, own check |
+| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R4 bench |
+| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R4 bench |
+| coverage of lines and branches | 90% | 100% | 100% | R4 |
+| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R4 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R2 is `make -j2 signoff` in a fresh clone, recorded in [runs/r2_release.rst](runs/r2_release.rst) with the commits it ran on (c5fd1a9 for the partition, 73c54ba and 3686a7b for the top). The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
+R4 is `make -j2 signoff` in a fresh clone, recorded in [runs/r4_release.rst](runs/r4_release.rst): the partition's stages ran on dff45e9 and the top's on d6ae817, in one build. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Tools
 
@@ -48,7 +48,7 @@ The project needs the installed `signoff` command (the project's sign-off, confi
 
 It runs `make ci` in about 6 minutes: the reference model's own checks, `signoff run --only lock,design,bench` at both levels, mutants and coverage at both levels, the partition's flow through placement, `signoff run --early` on both levels (the top with views of the placed partition), and the floorplan and scan check on the placed partition.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. It took 2 hours 51 minutes in run R2, at four threads a stage. `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. It took 2 hours 51 minutes in run R2, at four threads a stage; in R4 the top went from floorplan to its final database in 76 minutes, 34 of them in the detailed route and 32 in the ECO round. `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
 
 ## Layout of the repository
 
