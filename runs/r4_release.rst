@@ -61,6 +61,6 @@ The top gives ``SIGNOFF OPEN`` with 24 checks passed: structure, equiv, rtl, rou
 - ``slack``: one endpoint misses hold at FF by 8 fs, ``u_west.shared_q[56]`` to ``u_pixel0/pix_data[56]``, in both modes.
 - ``clocks``: 30 clock tree pins over 60 ps at TT, worst 97.4 ps at ``u_west.quad_valid``, on the leaf net of the ungated registers (13 registers over about 100 um); the leaves of the east output registers span up to 190 um.
 - ``electrical``: 58 data pins over 90 ps at SS, worst 134.9 ps at ``_8378_/A``, which the ECO round's repair left over.
-- ``record``: the top had no figures in ``runs/signoff.csv`` when R4 began; they were written from R4's build with ``--record`` and committed.
+- ``record``: the top had no figures in ``runs/signoff.csv`` when R4 began. The recording run below wrote 16 of them into the clone's file while the top's final stages ran, so R4's own record check compared those and found only ``latency_difference_between_runs`` missing; that one came from a second recording run of ``bench,goals``. A later run is the first to be held to the recorded figures.
 
-The figures of the top in ``runs/signoff.csv`` were recorded by ``signoff run --record --only size,design,placement,slack,power,bench,exceptions,constrained,routing,parasitics`` on R4's build.
+The figures of the top in ``runs/signoff.csv`` were recorded on R4's build by ``signoff run --record --only size,design,placement,slack,power,bench,exceptions,constrained,routing,parasitics`` (7 minutes) and ``--record --only bench,goals``.

@@ -25,6 +25,7 @@ ktex_top,die_area_um2,82101.1
 ktex_top,excepted_endpoints,0
 ktex_top,exceptions,1
 ktex_top,hold_slack_ns,-8e-06
+ktex_top,latency_difference_between_runs,0
 ktex_top,period_ns,0.909
 ktex_top,power_mw,255.041
 ktex_top,setup_slack_ns,0.004114
