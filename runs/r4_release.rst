@@ -64,3 +64,29 @@ The top gives ``SIGNOFF OPEN`` with 24 checks passed: structure, equiv, rtl, rou
 - ``record``: the top had no figures in ``runs/signoff.csv`` when R4 began. The recording run below wrote 16 of them into the clone's file while the top's final stages ran, so R4's own record check compared those and found only ``latency_difference_between_runs`` missing; that one came from a second recording run of ``bench,goals``. A later run is the first to be held to the recorded figures.
 
 The figures of the top in ``runs/signoff.csv`` were recorded on R4's build by ``signoff run --record --only size,design,placement,slack,power,bench,exceptions,constrained,routing,parasitics`` (7 minutes) and ``--record --only bench,goals``.
+
+Own checks
+----------
+
+``make checks`` ran at the end of R4, which ended at 05:02 with the target failing, as it must while a check fails::
+
+   signoff: ktex_top not signed off: SIGNOFF OPEN ktex_top (not signed off): 24 passed; open: ir, slack, clocks, electrical, record
+   scan_shift: ktex_top: PASS, every chain delivers its pattern after exactly its length
+   reset_x: PASS
+   flat_timing: SS func setup: WNS -39.2 ps, TNS -75.6 ps, 4 violating endpoints, 0 pins without parasitics
+   flat_timing: FF func hold: WNS -15.0 ps, TNS -231.8 ps, 51 violating endpoints, 0 pins without parasitics
+   clock_transition: ktex_top TT func: 3010 clock tree pins on 270 nets, worst 97.4 ps at u_west.quad_valid$_DFF_P_/CLK, 43 over 60 ps
+   clock_targets: ktex_top: FAIL skew 72.0 ps over 2421 sinks (at most 30)
+   clock_targets: FAIL insertion delay 415.6 ps from clk to u_pixel0/u_unpack.index[6]$_DFF_P_/CLK (at most 350)
+   clock_routing: ktex_top: trunk on M6-M7, 117 trunk nets, 3298 segments, 1420 of them pin access, 1203 exceptions
+   ir_budget: FAIL VSS: ktex_top 2.760% + ktex_pixel 0.773% = 3.533% (at most 3%)
+   layout_targets: ktex_top: PASS SLVT 743 of 14207 cells, 5.2% (at most 28%)
+
+All 20 scan chains now shift, against 4 in R2. Flat timing finds what the partition's views hide: its setup misses are the west bus and reset paths into the top's clock gate enables, which sign-off on the views passes at +4.1 ps, and its hold misses are paths from ``u_west.shared_q`` into the partitions' input registers, up to 15 ps, where sign-off on the views finds one endpoint at -0.008 ps. The partition's own checks are R2's: only its clock-routing report fails.
+
+What is not done
+----------------
+
+- The clock leaves of the ungated registers, the east output registers, the store's ``macro_held`` copies and the broadcast load registers still span 60 to 190 um, and a split of long leaves tried after R1 (T8 record) raised skew. The tree misses its 30 ps skew and 350 ps insertion targets.
+- VSS stays over its share of the IR budget, and the reason that VSS drops more than VDD at the partitions is not found.
+- Hold into the partitions needs about 15 ps of margin that the partition's views do not carry, either a hold margin in the partition's input registers or a top hold repair on flat timing.
