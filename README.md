@@ -34,7 +34,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 | mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R4 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R4 is `make -j2 signoff` in a fresh clone, recorded in [runs/r4_release.rst](runs/r4_release.rst): the partition's stages ran on dff45e9 and the top's on d6ae817, in one build. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
+R4 is `make -j2 signoff` in a fresh clone, recorded in [runs/r4_release.rst](runs/r4_release.rst): the partition was placed on da50de0 and built from its clock tree on dff45e9, after a fault in its ECO round, and every top stage ran on d6ae817, all in one build. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Tools
 
