@@ -50,7 +50,7 @@ placement came out identical to R2's, which located the cause. X2 kept R2's pin 
      - 17,257
      - 14,002
 
-The change was kept (commit 61cf2c4). The partition keeps ``-skip_io``, so its signed-off
+The change was kept (commit ec93c42). The partition keeps ``-skip_io``, so its signed-off
 placement does not move. The remaining setup misses at X2's global route are paths from
 ``west_valid`` and ``rst_n`` to clock gate enables, which the ECO round repairs.
 
