@@ -34,6 +34,70 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
     -balance_levels -repair_clock_nets {*}$clock_tree_options
 
+# LONG CLOCK NETS
+# The builder splits a line of registers along one axis only, so the leaves of the top's east
+# output registers reached 190 um and 104 ps at SS in run R4. A buffered clock net whose pins span
+# more than clock_net_span (half perimeter) is cut in halves along its longer side until each part
+# fits, and every part but the first gets a copy of the driver on the same input net. No level is
+# added, so the tree stays balanced.
+proc clock_net_parts {points span} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] < 2 || $width + $height <= $span} { return [list $points] }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_net_parts [lrange $sorted 0 $half-1] $span] [clock_net_parts [lrange $sorted $half end] $span]]
+}
+
+if {[info exists clock_net_span]} {
+    set copies 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { set x [[$iterm getBBox] xCenter]; set y [[$iterm getBBox] yCenter] }
+            lappend points [list $iterm $x $y]
+        }
+        set parts [clock_net_parts $points [expr {round($clock_net_span * 1000)}]]
+        if {[llength $parts] < 2} continue
+        set input [[$driver getInst] findITerm A]
+        set index 0
+        foreach part $parts {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
+            if {$index == 0} {
+                set buffer [$driver getInst]
+            } else {
+                set buffer [odb::dbInst_create $block $master "[$net getName]_part$index"]
+                [$buffer findITerm A] connect [$input getNet]
+                set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+                $part_net setSigType CLOCK
+                if {[$net getNonDefaultRule] ne "NULL"} { $part_net setNonDefaultRule [$net getNonDefaultRule] }
+                [$buffer findITerm Y] connect $part_net
+                foreach point $part {
+                    set iterm [lindex $point 0]
+                    $iterm disconnect
+                    $iterm connect $part_net
+                }
+                incr copies
+            }
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+    }
+    global_connect
+    puts "cts: $copies driver copies on clock nets longer than $clock_net_span um"
+}
+
 # CLOCK PORT BUFFER
 # Where the root buffer stands far from the clock pin, the port's driver would see the whole wire.
 # A buffer beside the pin then drives it.

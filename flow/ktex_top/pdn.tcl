@@ -19,30 +19,32 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
-# BUMP STRAPS
-# Bumps of each rail stand on a 50 um grid, VSS offset from VDD by half a pitch in x and y, and
-# the array is centred on the die. Each bump column gets three M9 straps under its pad, so that
-# the pad's whole width feeds the mesh. Offsets count from the core's edge to a strap's centre.
+# MESH
+# Bumps of each rail stand on a grid of bump_pitch in x and bump_row_pitch in y, VSS offset from VDD
+# by half of each, and the array is centred on the die. An even number of rows gives both rails
+# the same number of bumps and puts a row of one rail near each of the die's long edges.
+# M8 and M9 straps of both rails alternate over the whole die at about 30% of each layer for each
+# rail. With straps only under the bump columns (three on M9) and at a fifth of the bump pitch on
+# M8, the current crossed up to 25 um of thin M8 and the drop on VSS reached 2.76% in run R4.
+# The pitches divide the bump pitches by odd numbers, so that a strap of its own rail runs
+# through the centre of every bump. Offsets count from the core's edge to a strap's centre.
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
-set half_pitch [expr {$bump_pitch / 2.0}]
-set columns [expr {int(([$die dx] / 1000.0 - $bump_size) / $half_pitch) + 1}]
-set rows [expr {int(([$die dy] / 1000.0 - $bump_size) / $half_pitch) + 1}]
-set bump_x [expr {([$die dx] / 1000.0 - ($columns - 1) * $half_pitch) / 2.0}]
-set bump_y [expr {([$die dy] / 1000.0 - ($rows - 1) * $half_pitch) / 2.0}]
-foreach shift $bump_strap_offsets {
-    set offset [expr {$bump_x + $shift - [$core xMin] / 1000.0}]
-    add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing [expr {$half_pitch - $bump_strap_width}] \
-        -pitch $bump_pitch -offset $offset -starts_with POWER
-}
+set columns [expr {int(([$die dx] / 1000.0 - $bump_size) / ($bump_pitch / 2.0)) + 1}]
+set rows [expr {int(([$die dy] / 1000.0 - $bump_size) / ($bump_row_pitch / 2.0)) + 1}]
+set rows [expr {$rows - $rows % 2}]
+set bump_x [expr {([$die dx] / 1000.0 - ($columns - 1) * $bump_pitch / 2.0) / 2.0}]
+set bump_y [expr {([$die dy] / 1000.0 - ($rows - 1) * $bump_row_pitch / 2.0) / 2.0}]
 
-# M8 straps run under every bump row of their rail. At a fifth of the bump pitch for each rail,
-# with VSS half that step above VDD, a VSS row half a bump pitch above a VDD row also lands on a
-# strap. Fed between rows only, the sign-off drop doubled on VSS in run R2.
-set mesh_pitch [expr {$bump_pitch / 5.0}]
-set mesh_offset [expr {fmod($bump_y - [$core yMin] / 1000.0, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}] \
-    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER
+set strap_pitch [expr {$bump_pitch / $mesh_divisions(M9)}]
+set strap_offset [expr {fmod($bump_x - [$core xMin] / 1000.0, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width(M9) -spacing [expr {$strap_pitch / 2.0 - $mesh_width(M9)}] \
+    -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+
+set strap_pitch [expr {$bump_row_pitch / $mesh_divisions(M8)}]
+set strap_offset [expr {fmod($bump_y - [$core yMin] / 1000.0, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width(M8) -spacing [expr {$strap_pitch / 2.0 - $mesh_width(M8)}] \
+    -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

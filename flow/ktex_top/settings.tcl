@@ -9,10 +9,11 @@ set timing_pass_options {}
 
 # BUMPS
 set bump_pitch 50.0
+set bump_row_pitch 45.0
 set bump_size 16.0
-set bump_strap_offsets {-6.0 0.0 6.0}
-set bump_strap_width 2.0
-set mesh_width 2.0
+# The deck allows M8 and M9 at most 2 um wide, with 1 um of space beside wide straps.
+array set mesh_divisions {M8 7 M9 9}
+array set mesh_width {M8 2.0 M9 1.7}
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_SL
@@ -22,6 +23,9 @@ set clock_port_buffer BUFx12_ASAP7_75t_SL
 # Leaves of 30 registers reached 147 um across on the held-beat branch (134 ps at SS once routed).
 set clock_cluster_size 20
 set clock_cluster_diameter 30
+# Half perimeter of the pins of one clock net. A BUFx12 leaf of 13 registers over 58 by 45 um read
+# 100 ps at SS in run R4, and one of 14 buffers over 26 by 64 um read 51 ps.
+set clock_net_span 50.0
 # Trunks cross the whole die here, so they are buffered at least every 60 um.
 set clock_tree_options {-distance_between_buffers 60}
 set clock_macro_cluster_size 8
