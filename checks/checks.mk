@@ -69,8 +69,12 @@ check-reset-x: $(KTEX_CELL_MODELS)
 
 # FLAT TIMING
 # Setup at the slow corner and hold at the fast one, in both modes of the top.
+KTEX_VIEW_SS := slow
+KTEX_VIEW_TT := typ
+KTEX_VIEW_FF := fast
 ktex_flat_inputs = KTEX_TOP_NETLIST=$(KTEX_FINAL_NETLIST_ktex_top) KTEX_PIXEL_NETLIST=$(KTEX_FINAL_NETLIST_ktex_pixel) \
-	KTEX_TOP_SPEF=$(KTEX_SPEF_ktex_top_$(1)) KTEX_PIXEL_SPEF=$(KTEX_SPEF_ktex_pixel_$(1))
+	KTEX_TOP_SPEF=$(KTEX_SPEF_ktex_top_$(1)) KTEX_PIXEL_SPEF=$(KTEX_SPEF_ktex_pixel_$(1)) \
+	KTEX_PIXEL_VIEW=$(KTEX_BUILD)/ktex_pixel/ktex_pixel_$(KTEX_VIEW_$(1)).lib
 
 KTEX_FLAT_TIMING := $(foreach corner,SS FF,$(foreach mode,$(KTEX_MODES),check-flat-timing-$(corner)-$(mode)))
 .PHONY: check-flat-timing $(KTEX_FLAT_TIMING)

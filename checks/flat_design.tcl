@@ -7,7 +7,7 @@ set top_spef $::env(KTEX_TOP_SPEF)
 set pixel_spef $::env(KTEX_PIXEL_SPEF)
 set partitions {u_pixel0 u_pixel1 u_pixel2 u_pixel3}
 
-foreach input [list $top_netlist $pixel_netlist $top_spef $pixel_spef] {
+foreach input [list $top_netlist $pixel_netlist $top_spef $pixel_spef $::env(KTEX_PIXEL_VIEW)] {
     if {![file exists $input]} {
         puts "$check: $corner $mode: FAIL, missing input $input"
         exit 1
@@ -44,6 +44,17 @@ foreach name $partitions {
     read_spef -path $name $pixel_spef
 }
 read_spef $top_spef
+
+# PORT REFERENCE
+# The top's port budgets count from the register nearest the mean clock arrival of the top's own
+# registers, where each partition is a block. Flat, the partitions' registers moved that mean 43 ps
+# later in run R4, so the register is taken from the top linked with the partition's timing view.
+if {[catch {exec sta -no_init -no_splash -exit checks/port_reference.tcl 2>@1} output]
+    || ![regexp -line {^port_reference: (\S+)$} $output -> ::ktex_port_reference]} {
+    puts "$check: $corner $mode: FAIL, no port reference register: [lindex [split $output \n] end]"
+    exit 1
+}
+puts "$check: $corner $mode: ports count from $::ktex_port_reference"
 
 # CONSTRAINTS
 # The top's SDC derates only the top's macros, so the partition's set-up adds its macros' derate.

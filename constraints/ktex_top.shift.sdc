@@ -11,7 +11,13 @@ set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival tclk]
+# Flat timing of the top with its partitions' netlists names the register that the top alone
+# would choose here.
+if {[info exists ::ktex_port_reference]} {
+    set outside [list -clock tclk -reference_pin [get_pins $::ktex_port_reference]]
+} else {
+    set outside [at_mean_arrival tclk]
+}
 
 # SCAN
 # scan_en reaches every scan flop and clock gate, so it gets a fifth of the shift period.

@@ -34,12 +34,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
     -balance_levels -repair_clock_nets {*}$clock_tree_options
 
-# LONG CLOCK NETS
+# LONG LEAVES
 # The builder splits a line of registers along one axis only, so the leaves of the top's east
-# output registers reached 190 um and 104 ps at SS in run R4. A buffered clock net whose pins span
-# more than clock_net_span (half perimeter) is cut in halves along its longer side until each part
-# fits, and every part but the first gets a copy of the driver on the same input net. No level is
-# added, so the tree stays balanced.
+# output registers reached 190 um and 104 ps at SS in run R4. A leaf whose pins span more than
+# clock_net_span (half perimeter) is cut in halves along its longer side until each part fits,
+# and every part but the first gets a copy of the leaf buffer on the same input net. No level is
+# added, so the tree stays balanced. The nets that feed leaf buffers are split the same way at
+# clock_feed_span, where a buffer drives the net above, since a part's wire moves up to that net.
+# Fed by a clock gate, such a net's copies took the gate's output to 368 ps, and splitting every
+# trunk net raised the mean latency by 79 ps.
 proc clock_net_parts {points span} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
@@ -51,51 +54,76 @@ proc clock_net_parts {points span} {
     return [concat [clock_net_parts [lrange $sorted 0 $half-1] $span] [clock_net_parts [lrange $sorted $half end] $span]]
 }
 
-if {[info exists clock_net_span]} {
-    set copies 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set master [[$driver getInst] getMaster]
-        if {![string match BUF* [$master getName]]} continue
-        set points {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} { set x [[$iterm getBBox] xCenter]; set y [[$iterm getBBox] yCenter] }
-            lappend points [list $iterm $x $y]
-        }
-        set parts [clock_net_parts $points [expr {round($clock_net_span * 1000)}]]
-        if {[llength $parts] < 2} continue
-        set input [[$driver getInst] findITerm A]
-        set index 0
-        foreach part $parts {
-            set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
-            if {$index == 0} {
-                set buffer [$driver getInst]
-            } else {
-                set buffer [odb::dbInst_create $block $master "[$net getName]_part$index"]
-                [$buffer findITerm A] connect [$input getNet]
-                set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
-                $part_net setSigType CLOCK
-                if {[$net getNonDefaultRule] ne "NULL"} { $part_net setNonDefaultRule [$net getNonDefaultRule] }
-                [$buffer findITerm Y] connect $part_net
-                foreach point $part {
-                    set iterm [lindex $point 0]
-                    $iterm disconnect
-                    $iterm connect $part_net
-                }
-                incr copies
+# 0 for a leaf, 1 for a net that feeds only leaf buffers, 2 above.
+proc clock_net_level {net} {
+    set level 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set level [expr {max($level, 1 + [clock_net_level $output])}]
+        if {$level > 1} break
+    }
+    return $level
+}
+
+proc split_clock_net {block net span} {
+    set driver [$net getFirstOutput]
+    set master [[$driver getInst] getMaster]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { set x [[$iterm getBBox] xCenter]; set y [[$iterm getBBox] yCenter] }
+        lappend points [list $iterm $x $y]
+    }
+    set parts [clock_net_parts $points [expr {round($span * 1000)}]]
+    set input [[[$driver getInst] findITerm A] getNet]
+    set index 0
+    foreach part $parts {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
+        if {$index == 0} {
+            set buffer [$driver getInst]
+        } else {
+            set buffer [odb::dbInst_create $block $master "[$net getName]_part$index"]
+            [$buffer findITerm A] connect $input
+            set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+            $part_net setSigType CLOCK
+            if {[$net getNonDefaultRule] ne "NULL"} { $part_net setNonDefaultRule [$net getNonDefaultRule] }
+            [$buffer findITerm Y] connect $part_net
+            foreach point $part {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $part_net
             }
-            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $buffer setPlacementStatus PLACED
-            incr index
+        }
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    return [expr {[llength $parts] - 1}]
+}
+
+if {[info exists clock_net_span]} {
+    set copies {0 0 1 0}
+    foreach {net_level span} [list 0 $clock_net_span 1 $clock_feed_span] {
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            if {[clock_net_level $net] != $net_level} continue
+            if {$net_level == 1} {
+                set feed [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+                if {$feed eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+            }
+            dict incr copies $net_level [split_clock_net $block $net $span]
         }
     }
     global_connect
-    puts "cts: $copies driver copies on clock nets longer than $clock_net_span um"
+    puts "cts: [dict get $copies 0] leaf buffer copies, [dict get $copies 1] copies on nets that feed leaves"
 }
 
 # CLOCK PORT BUFFER

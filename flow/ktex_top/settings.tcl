@@ -26,6 +26,8 @@ set clock_cluster_diameter 30
 # Half perimeter of the pins of one clock net. A BUFx12 leaf of 13 registers over 58 by 45 um read
 # 100 ps at SS in run R4, and one of 14 buffers over 26 by 64 um read 51 ps.
 set clock_net_span 50.0
+# Nets of 14 to 20 leaf buffers over 140 um of trunk read up to 90 ps at SS.
+set clock_feed_span 80.0
 # Trunks cross the whole die here, so they are buffered at least every 60 um.
 set clock_tree_options {-distance_between_buffers 60}
 set clock_macro_cluster_size 8
@@ -49,4 +51,6 @@ set global_route_options {-allow_congestion}
 set detailed_route_options {-droute_end_iter 20}
 
 # ECO
-set eco_rounds 1
+# A round can leave slew misses where its new buffers were legalized far from their nets (58 pins
+# after R4's single round), so a second round follows when any check still fails.
+set eco_rounds 2
