@@ -140,7 +140,19 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }
+    # At the top a hold buffer legalized against a register took the access of its D pin, and the
+    # router stopped with DRT-1231 (run R5). New and resized cells there keep free sites beside them.
+    set moved {}
+    if {[info exists eco_padding]} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+                lappend moved $inst
+                dpl::set_padding_inst $inst $eco_padding $eco_padding
+            }
+        }
+    }
     detailed_placement -max_displacement $legal_displacement
+    foreach inst $moved { dpl::set_padding_inst $inst 0 0 }
     foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
     set after [net_pins]
