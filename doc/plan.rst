@@ -26,6 +26,8 @@ Levels
 
 ``ktex_pixel`` is hardened once and placed four times. Each level has its own sign-off configuration (``signoff/ktex_top.toml``, ``signoff/ktex_pixel.toml``) and design description (``designs/``). The partition is verified where it stands, by the top-level testbench.
 
+The top is built and signed off on the routed partition's LEF abstract and one Liberty view per corner, each written in a session with that corner alone loaded, from an SDC without driving cells. ``write_timing_model`` gives every arc at nominal delay. The top derates the view's delay arcs like any cell's, but not its setup and hold values, which contain the partition's own clock tree, so the model's hold values were 13 to 17 ps short at FF and 21 to 26 ps at SS. The abstract stage therefore measures every input's setup and hold with the derates, in the view's own session, and writes them over the model's values. Without the derates the same measurement gives the model's values within 0.001 ps.
+
 Clocks, modes and resets
 ------------------------
 
@@ -307,6 +309,8 @@ The partitions' clock pins are not left to the tree builder. On its macro tree t
 
 The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean. A branch's delay buffers are spaced evenly along the line from the port buffer to the branch's own buffer, so that they also repeat that wire. Stacked at the store, they left the wire unbuffered, and since its delay does not shrink at FF the store was then clocked 66 ps after its palette register there (trial T9).
 
+At the top the builder's clusters follow an H-tree, which splits a line of registers along one axis only. The east output registers stand in rows along the east edge, and their leaves reached 190 um and 104 ps at SS (run R4). After the tree is built, a leaf whose pins span more than 50 um (half perimeter) is therefore cut in halves along its longer side until each part fits, and each part gets a copy of the leaf buffer on the same input net. A net that feeds leaf buffers and is itself driven by a buffer is cut the same way at 80 um. No level is added, so the tree stays balanced. Nets higher up are not cut, because a part's wire moves to the net above: cut everywhere, the mean latency rose by 79 ps, and the copies on a clock gate's output took it to 368 ps (run X7).
+
 Hold repair at the top uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the flow otherwise keeps out with the other fractional-drive cells. The west inputs, with a minimum input delay of 0, and the scan paths between gated branches need most of the hold delay, and these cells give it in about half the cells that ``BUFx2`` would take. The number of hold buffers follows the skew among the top's gated branches closely: trial trees that differed only in clustering needed between 269 and 2,800.
 
 Each stage's data registers sit behind a clock gate (``ktex_clock_gate``, the kit's integrated clock gate with ``scan_en`` on its test enable), enabled by the valid that enters the stage. The idle half of the macro address register is enabled by the broadcast valid and its active half by the quad valid, because it carries broadcast addresses in cycles without quads.
@@ -344,13 +348,14 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps in the partitions with the partitions' supply pins on M6, and an M8-M9 mesh over the whole top joined down to the partitions' straps. The top is fed from a bump array, 50 um pitch for each rail with VDD and VSS offset by half a pitch, given to sign-off as points on the M9 straps under each 16 um bump.
 
-The mesh is sized for the partitions' current, about 85 mA a partition at SS, which sign-off injects at the centres of each partition's M6 supply pins:
+The mesh is sized for the partitions' current, about 85 mA a partition at SS, which sign-off injects at the centres of each partition's M6 supply pins. Sign-off reads M7 to M9 at 0.4 ohm a square, so the drop is set by how far the current runs in M8 and M9 to a bump:
 
-- M9: three 2 um straps under each bump column, 6 um apart, with five source points along each strap under a pad, 3 um apart.
-- M8: 2 um straps at 10 um for each rail (a fifth of the bump pitch), VSS 5 um above VDD, so that every bump row of either rail lies on a strap of its own rail.
+- Bumps: 50 um apart in x and 45 um in y for each rail, VSS offset from VDD by half of each, and an even number of rows (ten), so that both rails get 35 bumps and each long edge of the die has a row of one rail beside it.
+- M9: 1.7 um straps of both rails alternating over the whole die at 50/9 um for each rail (31% of the layer for each rail). A strap of its own rail runs through every bump, and three straps under each pad take five source points each, 3 um apart.
+- M8: 2 um straps alternating at 45/7 um for each rail (31%), so that every bump row lies on a strap of its own rail. The deck allows M8 and M9 at most 2 um wide, with 1 um beside a wide strap.
 - M7: 0.6 um straps at 1.8 um over each partition (the deck allows M7 at most 0.64 um wide), joined to its M6 pins and to M8, since no top signal crosses a partition. Elsewhere the core's M7 straps are 0.544 um at 10.8 um, which leaves M7 to the top's routing in the spine and the strips.
 
-VSS drops more than VDD, worst at the partitions' pin centres: on R2's routed top this grid read 1.58% on VDD and 2.77% on VSS (``runs/t10_top_pins_and_grid.rst``). VDD has five bump rows and VSS four.
+With three M9 straps under each bump column and M8 at a fifth of its area for each rail, R4 read 1.55% on VDD and 2.76% on VSS, worst at the partitions' pin centres. On R2's routed top with R4's partition load, the grid above read 1.64% and 1.77% (``runs/x7_top_clock_and_grid.rst``).
 
 Static IR drop is at most 3% per rail, shared as 2% for the top and 1% for a partition, because the drops of the levels add. The top's run must carry the partitions' current as well as its own: each ``ktex_pixel`` instance is loaded with the power of the partition's own sign-off run (its macros and its logic at the workload's activity), and a top run in which a partition has no load does not count. Power estimates at full rate are 2 mW for each 256x32 and 5 mW for each 256x128 macro (84 mW of macro power in all, 64 mW of it in the partitions), plus the logic at the workload's activity.
 
