@@ -141,7 +141,8 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
         lappend unchanged $inst
     }
     # At the top a hold buffer legalized against a register took the access of its D pin, and the
-    # router stopped with DRT-1231 (run R5). New and resized cells there keep free sites beside them.
+    # router stopped with DRT-1231 (run R5), also with one free site. New and resized cells there keep
+    # two free sites on either side.
     set moved {}
     if {[info exists eco_padding]} {
         foreach inst [$block getInsts] {

@@ -54,4 +54,4 @@ set detailed_route_options {-droute_end_iter 20}
 # A round can leave slew misses where its new buffers were legalized far from their nets (58 pins
 # after R4's single round), so a second round follows when any check still fails.
 set eco_rounds 2
-set eco_padding 1
+set eco_padding 2
