@@ -96,6 +96,20 @@ proc final_fill {} {
     global_connect
 }
 
+# CELL NAMES
+# The top's clock tree stage names each copy of a leaf buffer after the net that it drives. Verilog
+# and SPEF readers then find a cell and a net of one name, so such a cell takes a suffix.
+proc unique_cell_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach inst [$block getInsts] {
+        if {[$block findNet [$inst getName]] eq "NULL"} continue
+        $inst rename "[$inst getName]_buffer"
+        incr renamed
+    }
+    puts "eco: $renamed cells renamed apart from their nets"
+}
+
 # ECO ROUND
 # The round repairs on extracted parasitics, legalizes only new and resized cells, and reroutes
 # the nets whose pins changed. A session runs one round, because the extraction that judges it
@@ -169,6 +183,7 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
     global_route -end_incremental
     detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
     final_fill
+    unique_cell_names
     write_db $build/$level/8_final.odb
 
     read_extraction 8_final
@@ -180,6 +195,7 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
 # Without a round the routed wires stand as they are, and so does the route stage's extraction.
 if {$round == 0} {
     final_fill
+    unique_cell_names
     write_db $build/$level/8_final.odb
     file copy -force $build/$level/7_route.spef $build/$level/8_final.spef
     file mtime $build/$level/8_final.spef [clock seconds]
