@@ -314,3 +314,47 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,207 (5.2% SLVT)
      - ``r4_release.rst``
+   * - X7 (tree trials)
+     - ktex_top
+     - d5d656d to 506d650, on R4's routed partition
+     - tree stage and global route, seven tree settings
+     - -24.8 at global route
+     - -27.2
+     - -1.1 (global route)
+     - none
+     - not run
+     - 13,916 (4.7% SLVT) after the tree stage
+     - ``x7_top_clock_and_grid.rst``
+   * - R5 (partition)
+     - ktex_pixel
+     - 5731322, views at 506d650
+     - ``make -j2 signoff``: floorplan to GDS, ECO round, ``SIGNOFF PASS``
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``r5_release.rst``
+   * - R5 (top)
+     - ktex_top
+     - 506d650, ECO at e260ed1 and 78618da
+     - route; the ECO round stopped twice with DRT-1231, and the run was stopped
+     - +17.5 after the route
+     - 0
+     - -9.8 (route stage)
+     - none
+     - 0 after the route
+     - 13,916 (4.9% SLVT) after the route
+     - ``r5_release.rst``
+   * - X7 (top)
+     - ktex_top
+     - 506d650 to the route, ECO at 78618da, cell names at 3f04b49, on R4's routed partition
+     - floorplan to GDS, two ECO rounds, sign-off (``slack`` and ``electrical`` open) and own checks
+     - -1.6 (one endpoint)
+     - -1.6
+     - +3.1 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,537 (5.6% SLVT)
+     - ``x7_top_clock_and_grid.rst``

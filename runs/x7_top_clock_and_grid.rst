@@ -104,3 +104,50 @@ R4's worst clock pins were on the leaves of the east output registers, which the
 Splitting moves a part's wire to the net above. Where that net is a long trunk or a clock gate's output, the split makes it worse, and repeaters add a level to some branches only, which costs skew. The flow keeps the fifth setting: leaves split at 50 um, and nets that feed leaves at 80 um where a buffer drives the net above. Three trunk nets stay over 60 ps at SS on placement parasitics: the root of the ungated registers (7 loads over 207 um, 99 ps), the root of the store's held-beat branch (172 um, 75 ps) and the root of one east output group (188 um, 75 ps).
 
 At global route the top's setup was -24.8 ps (R4: -47.3 ps), hold -1.1 ps, skew 41.5 ps (62.7 ps) and overflow none.
+
+Route, ECO and sign-off
+-----------------------
+
+X7 went on through the detailed route, two ECO rounds and sign-off on the kept settings. The first ECO round stopped with DRT-1231 at ``u_broadcast.row_buffer[194]/D`` (as R5 did), and again with one free site beside each new cell; with two sites it routed clean (commit 78618da). The first sign-off then found the copies of the leaf buffers named after their nets (``r5_release.rst``), and the ECO stage's new renaming step was applied to the final database by the same lines before sign-off ran again; it renamed 62 cells and changed no shape. That sign-off read the partition from R5's run, whose database and views equal the routed partition that X7 was built on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4
+     - X7
+   * - setup slack, func SS (sign-off)
+     - +4.1 ps
+     - -1.6 ps at one endpoint (``west_type[1]`` to a clock gate's enable)
+   * - hold slack, FF (sign-off)
+     - -0.008 ps
+     - +3.1 ps
+   * - data pins over 90 ps at SS
+     - 58, worst 134.9 ps
+     - 18, worst 94.5 ps
+   * - sign-off's clock check (TT)
+     - 30 pins over 60 ps, worst 97.4 ps
+     - passes
+   * - clock tree pins over 60 ps at SS (own check)
+     - 53, worst 104.1 ps
+     - 19, worst 76.1 ps
+   * - skew and insertion, flat at SS (own check)
+     - 72.0 ps, 415.6 ps
+     - 60.8 ps, 415.4 ps
+   * - flat timing, SS setup and FF hold (own check)
+     - -39.2 ps, -15.0 ps
+     - -1.3 ps, +1.6 ps
+   * - static IR drop, VDD / VSS
+     - 1.55% / 2.76%
+     - 1.52% / 1.77%
+   * - cells (SLVT share)
+     - 14,207 (5.2%)
+     - 14,537 (5.6%)
+   * - clock trunk segments off M6-M7 (own check)
+     - 1,203 of 3,298
+     - 1,446 of 4,085
+   * - DRC, LVS
+     - clean, clean
+     - clean, clean
+
+Sign-off gives two open checks, ``slack`` and ``electrical``, each with its row in ``signoff/pending``. Its ``clocks`` and ``ir`` checks pass and only ask for their pending rows to be removed, which this commit does. The remaining setup miss is a west port into the shared clock gate's enable, where the ICG stands early on its tree. The 18 slew pins are nets that the second ECO round did not reach; the flow's own view still counted 25 pins over the limit after it, among them the clock pins below. Sign-off's clock check judged 2,417 clock pins at TT and passed. The project's check reads all 3,131 pins of the tree at each corner and still finds the inputs of the leaf buffers fed by the roots of the ungated registers and of the store's held-beat branch over 60 ps (19 pins at SS, 9 at TT).
