@@ -88,7 +88,7 @@ proc split_clock_net {block net span} {
         if {$index == 0} {
             set buffer [$driver getInst]
         } else {
-            set buffer [odb::dbInst_create $block $master "[$net getName]_part$index"]
+            set buffer [odb::dbInst_create $block $master "[$net getName]_copy$index"]
             [$buffer findITerm A] connect $input
             set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
             $part_net setSigType CLOCK

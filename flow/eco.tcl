@@ -97,8 +97,9 @@ proc final_fill {} {
 }
 
 # CELL NAMES
-# The top's clock tree stage names each copy of a leaf buffer after the net that it drives. Verilog
-# and SPEF readers then find a cell and a net of one name, so such a cell takes a suffix.
+# Verilog and SPEF readers fail on a cell and a net of one name, so such a cell takes a suffix.
+# Up to run R5 the top's clock tree stage named each copy of a leaf buffer after the net that it
+# drives; it now names copies apart from nets, and this step stays as a guard that reports 0.
 proc unique_cell_names {} {
     set block [ord::get_db_block]
     set renamed 0
