@@ -1,7 +1,16 @@
 source flow/setup.tcl
 read_db $build/$level/7_route.odb
 set ::clock_tree_built 1
+
+# EXTRACTION OF THE ROUTE STAGE
+# Extracting here would drop the router's patches before the round reroutes, so the route stage's
+# extraction is read. It is read before the constraints, so that the port budgets' reference
+# register is chosen nearest the mean clock arrival on it, as in sign-off, and again after them
+# for the port loads. Chosen without parasitics, the reference made one port path 19 ps better
+# than sign-off found it (X7).
+foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/7_route.spef }
 read_constraints
+foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/7_route.spef }
 source flow/summary.tcl
 set reports $build/$level/reports
 set block [ord::get_db_block]
@@ -30,19 +39,20 @@ proc net_pins {} {
     return $pins
 }
 
+# Setup counts as missed within the repair's margin, which leaves room for the difference between
+# this extraction and sign-off's.
+set setup_margin 5
 proc violations {} {
+    global setup_margin
     set scenes [sta::scenes]
     set slow [sta::find_scene [lindex $scenes 0]]
     set fast [sta::find_scene [expr {"FF" in $scenes ? "FF" : [lindex $scenes 0]}]]
     return [list \
-        setup [expr {[sta::worst_slack_scene $slow max] < 0}] \
+        setup [expr {[sta::worst_slack_scene $slow max] < $setup_margin * 1e-12}] \
         hold [expr {[sta::worst_slack_scene $fast min] < 0}] \
         slew [expr {[sta::max_slew_violation_count] > 0}]]
 }
 
-# The route stage's extraction is read, since extracting here would drop the router's patches
-# before the round reroutes.
-foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/7_route.spef }
 set found [violations]
 puts "eco: violations at start $found"
 
@@ -131,9 +141,12 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
 
     # Without a margin the repair touches only the nets over the limit. With one it also split
     # nets of registers whose scan paths then missed hold.
+    # Nets that the repair changes have no extraction. A level's settings may name how they are
+    # estimated, or the repair sees them without wire.
+    if {[info exists eco_estimate]} { est::set_parasitics_src $eco_estimate }
     if {[dict get $found slew]} { repair_design -slew_margin 0 -cap_margin 0 }
     if {[dict get $found setup]} {
-        repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
     # Slew buffers split a register's output net, and a scan path on the same net then loses
     # the load that gave it hold margin, so hold is repaired in every round. The margin is small,

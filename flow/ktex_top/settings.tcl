@@ -55,3 +55,6 @@ set detailed_route_options {-droute_end_iter 20}
 # after R4's single round), so a second round follows when any check still fails.
 set eco_rounds 2
 set eco_padding 2
+# The repair estimates the nets it changes from placement. With no estimate, the buffer it put
+# on the broadcast select in X7 drove 32 loads over 29 um and read 98 ps once routed.
+set eco_estimate placement
