@@ -1,16 +1,22 @@
 source flow/setup.tcl
-read_db $build/$level/7_route.odb
+
+# ROUND
+# Each round runs in a session of its own (flow.mk). The first starts from the route stage and
+# each later one from the database and extraction that the round before wrote.
+set round [expr {[info exists ::env(KTEX_ECO_ROUND)] ? $::env(KTEX_ECO_ROUND) : 1}]
+set start [expr {$round == 1 ? "7_route" : "8_final"}]
+read_db $build/$level/$start.odb
 set ::clock_tree_built 1
 
 # EXTRACTION OF THE ROUTE STAGE
-# Extracting here would drop the router's patches before the round reroutes, so the route stage's
-# extraction is read. It is read before the constraints, so that the port budgets' reference
+# Extracting here would drop the router's patches before the round reroutes, so the extraction of
+# the stage before is read. It is read before the constraints, so that the port budgets' reference
 # register is chosen nearest the mean clock arrival on it, as in sign-off, and again after them
 # for the port loads. Chosen without parasitics, the reference made one port path 19 ps better
 # than sign-off found it (X7).
-foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/7_route.spef }
+foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/$start.spef }
 read_constraints
-foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/7_route.spef }
+foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/$start.spef }
 source flow/summary.tcl
 set reports $build/$level/reports
 set block [ord::get_db_block]
@@ -54,13 +60,22 @@ proc violations {} {
 }
 
 set found [violations]
-puts "eco: violations at start $found"
+puts "eco: violations before round $round $found"
+
+# A level's settings give the number of rounds, and KTEX_ECO_ROUNDS overrides it.
+if {![info exists eco_rounds]} { set eco_rounds 0 }
+if {[info exists ::env(KTEX_ECO_ROUNDS)]} { set eco_rounds $::env(KTEX_ECO_ROUNDS) }
+set needed [expr {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round <= $eco_rounds}]
+if {$round > 1 && !$needed} {
+    puts "eco: round $round not needed"
+    exit
+}
 
 # THRESHOLD SWAP
 # Drivers of nets over the transition limit move from LVT to the SLVT twin, which has the same
 # footprint and pins, so no wire changes. Swapped cells still count against the SLVT share.
 set swapped 0
-for {set pass 0} {$pass < 3 && [dict get $found slew]} {incr pass} {
+for {set pass 0} {$pass < 3 && $round == 1 && [dict get $found slew]} {incr pass} {
     report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
     set handle [open $reports/8_eco_slew.rpt]
     set drivers {}
@@ -85,6 +100,7 @@ for {set pass 0} {$pass < 3 && [dict get $found slew]} {incr pass} {
     set found [violations]
 }
 puts "eco: $swapped drivers swapped to SLVT, violations now $found"
+set needed [expr {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round <= $eco_rounds}]
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_trunk_layers -]
@@ -123,14 +139,8 @@ proc unique_cell_names {} {
 
 # ECO ROUND
 # The round repairs on extracted parasitics, legalizes only new and resized cells, and reroutes
-# the nets whose pins changed. A session runs one round, because the extraction that judges it
-# drops the router's patches. A level's settings give the number of rounds, and KTEX_ECO_ROUNDS
-# overrides it.
-if {![info exists eco_rounds]} { set eco_rounds 0 }
-if {[info exists ::env(KTEX_ECO_ROUNDS)]} { set eco_rounds $::env(KTEX_ECO_ROUNDS) }
-set round 0
-while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
-    incr round
+# the nets whose pins changed.
+if {$needed} {
     set before [net_pins]
     set masters {}
     foreach inst [$block getInsts] {
@@ -207,7 +217,8 @@ while {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round < $eco_rounds} {
 
 # FINAL DATABASE
 # Without a round the routed wires stand as they are, and so does the route stage's extraction.
-if {$round == 0} {
+if {!$needed} {
+    set round 0
     final_fill
     unique_cell_names
     write_db $build/$level/8_final.odb

@@ -28,6 +28,10 @@ ktex_top_IMAGE_SCALE := 0.5
 $(KTEX_ROOT)/build/automotive/%.tcl: $(KTEX_ROOT)/flow/automotive.tcl
 	tclsh $< -level $* -output $@
 
+# A stage that fails part way, such as an ECO round after the first, leaves no database that
+# looks finished.
+.DELETE_ON_ERROR:
+
 # LEVEL STAGES
 # ORFS runs only as far as the Yosys netlist, and every later stage is our own openroad script.
 # Each stage runs in the project root, so the constraints find the automotive file under build/.
@@ -79,9 +83,14 @@ $(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/6_cts.odb $(KTEX_ROOT)/flow/r
 		$(KTEX_ROOT)/flow/clock_layers.tcl $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),7_route,flow/route.tcl,KTEX_CORNER="SS FF")
 
+# Each ECO round runs in a session of its own. A second detailed route in one session lost the
+# access point of a register's pin that the first had routed (DRT-1231 in X8). A round beyond the
+# level's count, or after a clean one, ends at once.
 $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_BUILD)/$(1)/8_final.spef &: $(KTEX_BUILD)/$(1)/7_route.odb \
 		$(KTEX_ROOT)/flow/eco.tcl $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
-	$$(call ktex_stage,$(1),8_eco,flow/eco.tcl,KTEX_CORNER="SS FF")
+	$$(call ktex_stage,$(1),8_eco_1,flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=1)
+	$$(call ktex_stage,$(1),8_eco_2,flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=2)
+	$$(call ktex_stage,$(1),8_eco_3,flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=3)
 
 $(KTEX_BUILD)/$(1)/8_final.def $(KTEX_BUILD)/$(1)/8_final.v &: $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_ROOT)/flow/final.tcl
 	$$(call ktex_stage,$(1),8_final,flow/final.tcl)
