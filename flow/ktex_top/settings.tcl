@@ -51,9 +51,9 @@ set global_route_options {-allow_congestion}
 set detailed_route_options {-droute_end_iter 20}
 
 # ECO
-# A round can leave slew misses where its new buffers were legalized far from their nets (58 pins
-# after R4's single round), so a second round follows when any check still fails.
-set eco_rounds 2
+# One round. A second round's route kept 16 violations after five passes in R6 (M1 and M2 spacing
+# and shorts at cells that the round had placed), and stopped with DRT-1231 in X8.
+set eco_rounds 1
 set eco_padding 2
 # The repair estimates the nets it changes from placement. With no estimate, the buffer it put
 # on the broadcast select in X7 drove 32 loads over 29 um and read 98 ps once routed.
