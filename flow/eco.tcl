@@ -154,6 +154,12 @@ if {$needed} {
     # Nets that the repair changes have no extraction. A level's settings may name how they are
     # estimated, or the repair sees them without wire.
     if {[info exists eco_estimate]} { est::set_parasitics_src $eco_estimate }
+    if {[info exists eco_estimate_scale]} {
+        set scene [sta::find_scene [lindex [sta::scenes] 0]]
+        set resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * 1e-6 * $eco_estimate_scale}]]
+        set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * 1e-6 * $eco_estimate_scale}]]
+        set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+    }
     if {[dict get $found slew]} { repair_design -slew_margin 0 -cap_margin 0 }
     if {[dict get $found setup]} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

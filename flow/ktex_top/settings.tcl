@@ -58,3 +58,6 @@ set eco_padding 2
 # The repair estimates the nets it changes from placement. With no estimate, the buffer it put
 # on the broadcast select in X7 drove 32 loads over 29 um and read 98 ps once routed.
 set eco_estimate placement
+# The placement estimate read the six worst pins of R6's first round at 61 to 82% of their routed
+# slew. With wire resistance and capacitance both 1.5 times the platform's it read 86 to 140%.
+set eco_estimate_scale 1.5
