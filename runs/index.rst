@@ -358,3 +358,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,537 (5.6% SLVT)
      - ``x7_top_clock_and_grid.rst``
+   * - X8
+     - ktex_top
+     - e5977ea, on X7's routed top
+     - ECO stage: port reference read on the extraction, repaired nets estimated from placement; two rounds in one session
+     - -2.1 after the first round (ECO view)
+     - -2.1
+     - +1.4 (FF, first round)
+     - none
+     - second round stopped with DRT-1231
+     - not kept
+     - ``x8_top_eco.rst``
+   * - X9
+     - ktex_pixel
+     - e5977ea with M3 frames, on R5's tree stage
+     - route stage with M3 and M4 frames around the trunk cells; stopped after 13 passes
+     - not read
+     - not read
+     - not read
+     - none
+     - 690 markers after 13 passes
+     - not kept
+     - ``x9_pixel_clock_frames.rst``
