@@ -86,4 +86,4 @@ The plan was reviewed before any design work, in three independent passes that h
      - The top's IR-drop run would carry only the store macros' 20 mW, while the partitions draw at least 64 mW of macro power from the same mesh, and the partition's own run starts at its M6 pins. Both levels could pass while the total exceeds 3%.
      - serious
      - Each ``ktex_pixel`` instance is loaded in the top's run with the power of the partition's own sign-off run, and the levels' drops are added against 3%.
-     - the sign-off check ``ir`` at the top, which takes a hardened block's power from its own run (53.3 mW for each partition; in trial X7, on the mesh over the whole die, the top dropped 1.52% on VDD and 1.77% on VSS, 2.54% on VSS with the partition's own 0.77%); the project's IR sum script, which also fails when a partition has no load
+     - the sign-off check ``ir`` at the top, which takes a hardened block's power from its own run (53.3 mW for each partition; in release run R6, on the mesh over the whole die, the top dropped 1.52% on VDD and 1.77% on VSS, 2.54% on VSS with the partition's own 0.77%); the project's IR sum script, which also fails when a partition has no load

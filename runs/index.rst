@@ -380,3 +380,36 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 690 markers after 13 passes
      - not kept
      - ``x9_pixel_clock_frames.rst``
+   * - R6 (partition)
+     - ktex_pixel
+     - b43ec08, ECO onward at e5977ea
+     - ``make -j2 signoff``: synthesis to GDS, ECO round, ``SIGNOFF PASS``
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``r6_release.rst``
+   * - R6 (top, one round)
+     - ktex_top
+     - e5977ea to the route, ECO at 230f4fb, one round as in c36d9b0
+     - floorplan to GDS, sign-off (``electrical`` open, stale slack row) and own checks
+     - +3.1
+     - 0
+     - +1.4 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,233 (5.4% SLVT)
+     - ``r6_release.rst``
+   * - R6 (top)
+     - ktex_top
+     - e5977ea to the route, ECO at 96be8f2, sign-off at ba5fa2b
+     - ECO round to GDS, sign-off (``SIGNOFF OPEN``, ``electrical``) and own checks
+     - +12.2
+     - 0
+     - +1.3 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,286 (5.4% SLVT)
+     - ``r6_release.rst``

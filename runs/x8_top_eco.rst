@@ -54,6 +54,6 @@ No cell within 3 um of that register had moved or changed in the round (the lega
 
 Both were stopped. Violations on M1 point at cells that the round placed against others rather than at the routing, and the second round was not pursued within the session: the top now runs one ECO round (commit c36d9b0), and its remaining slew pins stay open.
 
-The first round still leaves slew misses on nets that its own repair makes. In R6 most are the 21 loads of ``net18008``, driven by ``load_slew18012`` (BUFx16f) over 7.2 by 37.5 um, so the placement estimate, like the missing one before it, reads such a column well under its routed slew.
+The first round still leaves slew misses on nets that its own repair makes. In R6 most are the 21 loads of ``net18008``, driven by ``load_slew18012`` (BUFx16f) over 7.2 by 37.5 um, so the placement estimate, like the missing one before it, reads such a column well under its routed slew. The estimate of the nets that the repair makes now takes 1.5 times the platform's wire resistance and capacitance (commit 96be8f2), and in R6 no net that the round made is over the limit once routed (``r6_release.rst``).
 
 The reorganized stage was checked on R6's partition, whose single round it repeats: the database written equals R6's byte for byte.
