@@ -79,6 +79,8 @@ At the top, with the second ECO build, flat timing across both netlists passes (
 
 The partition's own checks all pass except its clock-routing report.
 
+The top's figures in ``runs/signoff.csv`` were recorded again on the second top's build, by ``signoff run --record --only size,design,placement,slack,power,bench,goals,exceptions,constrained,routing,parasitics`` (8 minutes). Both top sign-offs had passed their record check against X7's figures.
+
 Timings: partition synthesis to views 62 minutes and its sign-off 11, the top's route stage 46 minutes, one ECO round 39 to 46 minutes, the top's sign-off 37 to 40 minutes, nearly all of it DRC, and the own checks 11 minutes.
 
 What is open
