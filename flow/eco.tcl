@@ -74,33 +74,85 @@ if {$round > 1 && !$needed} {
 # THRESHOLD SWAP
 # Drivers of nets over the transition limit move from LVT to the SLVT twin, which has the same
 # footprint and pins, so no wire changes. Swapped cells still count against the SLVT share.
-set swapped 0
-for {set pass 0} {$pass < 3 && $round == 1 && [dict get $found slew]} {incr pass} {
+# The data limit is the one that the automotive set-up wrote for the level.
+set handle [open build/automotive/$level.tcl]
+set found_limit [regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} [read $handle] -> slew_limit]
+close $handle
+if {!$found_limit} { error "eco: no data transition limit in build/automotive/$level.tcl" }
+
+# Each pin over the limit in force names its net's driver. Clock tree cells stay as they are, so
+# that no latency moves.
+proc slew_drivers {} {
+    global reports
     report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
     set handle [open $reports/8_eco_slew.rpt]
     set drivers {}
     foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $handle]] {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {$pin eq ""} continue
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
             lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         }
     }
     close $handle
-    set before $swapped
-    foreach inst [lsort -unique $drivers] {
-        set name [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_L $name]} continue
-        set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
-        if {$twin eq "NULL"} continue
-        $inst swapMaster $twin
-        incr swapped
-    }
-    if {$swapped == $before} break
-    set found [violations]
+    return [lsort -unique $drivers]
 }
-puts "eco: $swapped drivers swapped to SLVT, violations now $found"
+
+proc swap_to_slvt {} {
+    set swapped 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set before $swapped
+        foreach inst [slew_drivers] {
+            set name [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_L $name]} continue
+            set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr swapped
+        }
+        if {$swapped == $before} break
+    }
+    return $swapped
+}
+
+# The next stronger cell of the same function and threshold, or nothing. Half and fractional
+# drives are not used by the flow.
+proc stronger_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.+)x([0-9]+)(_ASAP7_75t_S?L)$} $name -> stem drive flavor]} { return "" }
+    for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
+        set master [[ord::get_db] findMaster ${stem}x$next$flavor]
+        if {$master ne "NULL"} { return $master }
+    }
+    return ""
+}
+
+# The round itself changes nets that it doesn't reroute: in R6 two two-pin nets from the route
+# stage at 77 and 89 ps read 93 and 100 ps after it, as their wire capacitance rose by 10 to 23%
+# with new neighbours and their drivers' input slew by 6 ps. In the first round, drivers of every
+# net within slew_swap_margin of the limit are therefore swapped, and those already in SLVT, or
+# without a twin, take the next stronger cell, which the round legalizes and reroutes.
+set swapped 0
+set upsized {}
+if {$round == 1 && [info exists slew_swap_margin]} {
+    set_max_transition [expr {$slew_limit - $slew_swap_margin}] [current_design]
+    set swapped [swap_to_slvt]
+    foreach inst [slew_drivers] {
+        set master [stronger_master $inst]
+        if {$master eq ""} continue
+        $inst swapMaster $master
+        lappend upsized $inst
+    }
+    set_max_transition $slew_limit [current_design]
+} elseif {$round == 1 && [dict get $found slew]} {
+    set swapped [swap_to_slvt]
+}
+set found [violations]
+puts "eco: $swapped drivers swapped to SLVT and [llength $upsized] upsized, violations now $found"
 set needed [expr {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round <= $eco_rounds}]
+if {[llength $upsized]} { set needed [expr {$round <= $eco_rounds}] }
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_trunk_layers -]
@@ -178,8 +230,10 @@ if {$needed} {
     set_case_analysis 0 [get_ports scan_en]
 
     # Cells that kept their master and place are locked, so the legalizer moves only the new ones.
+    # Upsized cells are legalized like new ones.
     set unchanged {}
     dict for {inst master} $masters {
+        if {$inst in $upsized} continue
         if {[$block findInst [$inst getName]] ne $inst || [[$inst getMaster] getName] ne $master} continue
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
@@ -200,10 +254,18 @@ if {$needed} {
     foreach inst $moved { dpl::set_padding_inst $inst 0 0 }
     foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
+    # An upsized cell's pins have new shapes, so its nets are rerouted wherever it stands.
     set after [net_pins]
+    set resized_nets {}
+    foreach inst $upsized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend resized_nets [$net getName] }
+        }
+    }
     set touched 0
     dict for {name places} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq $places && $name ni $resized_nets} continue
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -219,6 +281,15 @@ if {$needed} {
     read_extraction 8_final
     set found [violations]
     puts "eco: violations after round $round $found"
+
+    # Drivers still over the limit after the reroute move to SLVT in place, which changes no
+    # wire, so the extraction stands.
+    if {[dict get $found slew]} {
+        set late [swap_to_slvt]
+        set found [violations]
+        puts "eco: $late drivers swapped to SLVT after round $round, violations now $found"
+        if {$late > 0} { write_db $build/$level/8_final.odb }
+    }
 }
 
 # FINAL DATABASE
