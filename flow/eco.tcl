@@ -263,9 +263,23 @@ if {$needed} {
             if {$net ne "NULL" && ![$net isSpecial]} { lappend resized_nets [$net getName] }
         }
     }
+    # NETS WITHOUT PIN ACCESS
+    # Some passes in, the router can rip up a net that the round did not touch and find no access
+    # to one of its pins (DRT-1231 at u_broadcast.row_buffer[194]/D in R5, X7, X8 and X11). The
+    # round then names the pin's net in a file and exits with 3, and flow/flow.mk runs it again in
+    # a new session, which destroys the named nets' wires with those of the touched ones, so that
+    # the router reaches their pins afresh.
+    set reroute_file $build/$level/8_eco_reroute_$round.txt
+    set reroute {}
+    if {[file exists $reroute_file]} {
+        set handle [open $reroute_file]
+        set reroute [split [string trim [read $handle]] \n]
+        close $handle
+        puts "eco: round $round also reroutes [llength $reroute] nets that stopped an earlier attempt: $reroute"
+    }
     set touched 0
     dict for {name places} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $places && $name ni $resized_nets} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq $places && $name ni $resized_nets && $name ni $reroute} continue
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -273,7 +287,22 @@ if {$needed} {
     }
     puts "eco: round $round rerouting $touched nets"
     global_route -end_incremental
-    detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+        set iterm [$block findITerm [lindex $pins end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on [lindex $pins end] ($message)" }
+        set name [[$iterm getNet] getName]
+        if {$name in $reroute} { error "eco: $name stopped the router again ($message)" }
+        set handle [open $reroute_file a]
+        puts $handle $name
+        close $handle
+        puts "eco: the router found no access to [lindex $pins end]; round $round runs again with $name rerouted"
+        exit 3
+    }
     final_fill
     unique_cell_names
     write_db $build/$level/8_final.odb

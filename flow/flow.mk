@@ -40,6 +40,14 @@ ktex_stage = cd $(KTEX_ROOT) && mkdir -p $(KTEX_BUILD)/$(1)/logs && \
 	openroad -no_init -no_splash -exit -threads $(KTEX_THREADS) \
 	  -log $(KTEX_BUILD)/$(1)/logs/$(2).log $(3)
 
+# A round whose router stopped on a pin without access exits with 3 and runs again, up to four
+# times, with that pin's net rerouted (flow/eco.tcl). Each stopped attempt keeps its log.
+ktex_eco_round = for attempt in 1 2 3 4; do \
+	  ( $(call ktex_stage,$(1),8_eco_$(2),flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=$(2)) ); status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	  cp $(KTEX_BUILD)/$(1)/logs/8_eco_$(2).log $(KTEX_BUILD)/$(1)/logs/8_eco_$(2)_attempt$$attempt.log; \
+	done; exit $$status
+
 define ktex_level
 $(1)_NETLIST := $(KTEX_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
 $(1)_COMMON := $(KTEX_ROOT)/flow/setup.tcl $(KTEX_ROOT)/build/automotive/$(1).tcl \
@@ -88,9 +96,10 @@ $(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/6_cts.odb $(KTEX_ROOT)/flow/r
 # level's count, or after a clean one, ends at once.
 $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_BUILD)/$(1)/8_final.spef &: $(KTEX_BUILD)/$(1)/7_route.odb \
 		$(KTEX_ROOT)/flow/eco.tcl $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
-	$$(call ktex_stage,$(1),8_eco_1,flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=1)
-	$$(call ktex_stage,$(1),8_eco_2,flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=2)
-	$$(call ktex_stage,$(1),8_eco_3,flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=3)
+	rm -f $(KTEX_BUILD)/$(1)/8_eco_reroute_*.txt
+	$$(call ktex_eco_round,$(1),1)
+	$$(call ktex_eco_round,$(1),2)
+	$$(call ktex_eco_round,$(1),3)
 
 $(KTEX_BUILD)/$(1)/8_final.def $(KTEX_BUILD)/$(1)/8_final.v &: $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_ROOT)/flow/final.tcl
 	$$(call ktex_stage,$(1),8_final,flow/final.tcl)
