@@ -117,42 +117,25 @@ proc swap_to_slvt {} {
     return $swapped
 }
 
-# The next stronger cell of the same function and threshold, or nothing. Half and fractional
-# drives are not used by the flow.
-proc stronger_master {inst} {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(.+)x([0-9]+)(_ASAP7_75t_S?L)$} $name -> stem drive flavor]} { return "" }
-    for {set next [expr {$drive + 1}]} {$next <= 16} {incr next} {
-        set master [[ord::get_db] findMaster ${stem}x$next$flavor]
-        if {$master ne "NULL"} { return $master }
-    }
-    return ""
-}
+# Before the round, drivers of nets over the limit are swapped, as the repair would otherwise
+# buffer nets that a faster driver serves.
+set swapped 0
+if {$round == 1 && [dict get $found slew]} { set swapped [swap_to_slvt] }
+set found [violations]
+puts "eco: $swapped drivers swapped to SLVT, violations now $found"
+set needed [expr {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round <= $eco_rounds}]
 
+# MARGINS
 # The round itself changes nets that it doesn't reroute: in R6 two two-pin nets from the route
 # stage at 77 and 89 ps read 93 and 100 ps after it, as their wire capacitance rose by 10 to 23%
-# with new neighbours and their drivers' input slew by 6 ps. In the first round, drivers of every
-# net within slew_swap_margin of the limit are therefore swapped, and those already in SLVT, or
-# without a twin, take the next stronger cell, which the round legalizes and reroutes.
-set swapped 0
-set upsized {}
-if {$round == 1 && [info exists slew_swap_margin]} {
-    set_max_transition [expr {$slew_limit - $slew_swap_margin}] [current_design]
-    set swapped [swap_to_slvt]
-    foreach inst [slew_drivers] {
-        set master [stronger_master $inst]
-        if {$master eq ""} continue
-        $inst swapMaster $master
-        lappend upsized $inst
-    }
-    set_max_transition $slew_limit [current_design]
-} elseif {$round == 1 && [dict get $found slew]} {
-    set swapped [swap_to_slvt]
-}
-set found [violations]
-puts "eco: $swapped drivers swapped to SLVT and [llength $upsized] upsized, violations now $found"
-set needed [expr {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round <= $eco_rounds}]
-if {[llength $upsized]} { set needed [expr {$round <= $eco_rounds}] }
+# with new neighbours and their drivers' input slew by 6 ps. A level's settings may therefore
+# give the first round's repair a slew margin (percent), which it applies to the extracted nets
+# too, and a margin below the limit (ps) to which drivers then move to SLVT, which changes no wire.
+# Stronger cells were tried in X11 instead: their nets are rerouted, and two nets of 36 and 42
+# pins came out 18 ps over the limit.
+if {![info exists eco_slew_margin] || $round > 1} { set eco_slew_margin 0 }
+if {![info exists slew_swap_margin] || $round > 1} { set slew_swap_margin 0 }
+if {$eco_slew_margin > 0 && $round <= $eco_rounds} { set needed 1 }
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_trunk_layers -]
@@ -201,8 +184,8 @@ if {$needed} {
     remove_fillers
     global_route -start_incremental
 
-    # Without a margin the repair touches only the nets over the limit. With one it also split
-    # nets of registers whose scan paths then missed hold.
+    # A slew margin also splits nets of registers, whose scan paths can then miss hold; the hold
+    # repair below catches them.
     # Nets that the repair changes have no extraction. A level's settings may name how they are
     # estimated, or the repair sees them without wire.
     if {[info exists eco_estimate]} { est::set_parasitics_src $eco_estimate }
@@ -212,7 +195,13 @@ if {$needed} {
         set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * 1e-6 * $eco_estimate_scale}]]
         set_wire_rc -signal -resistance $resistance -capacitance $capacitance
     }
-    if {[dict get $found slew]} { repair_design -slew_margin 0 -cap_margin 0 }
+    if {[dict get $found slew] || $eco_slew_margin > 0} { repair_design -slew_margin $eco_slew_margin -cap_margin 0 }
+    if {$slew_swap_margin > 0} {
+        set_max_transition [expr {$slew_limit - $slew_swap_margin}] [current_design]
+        set margin_swapped [swap_to_slvt]
+        set_max_transition $slew_limit [current_design]
+        puts "eco: $margin_swapped drivers within $slew_swap_margin ps of the slew limit swapped to SLVT"
+    }
     if {[dict get $found setup]} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
@@ -230,10 +219,8 @@ if {$needed} {
     set_case_analysis 0 [get_ports scan_en]
 
     # Cells that kept their master and place are locked, so the legalizer moves only the new ones.
-    # Upsized cells are legalized like new ones.
     set unchanged {}
     dict for {inst master} $masters {
-        if {$inst in $upsized} continue
         if {[$block findInst [$inst getName]] ne $inst || [[$inst getMaster] getName] ne $master} continue
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
@@ -254,15 +241,7 @@ if {$needed} {
     foreach inst $moved { dpl::set_padding_inst $inst 0 0 }
     foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
-    # An upsized cell's pins have new shapes, so its nets are rerouted wherever it stands.
     set after [net_pins]
-    set resized_nets {}
-    foreach inst $upsized {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { lappend resized_nets [$net getName] }
-        }
-    }
     # NETS WITHOUT PIN ACCESS
     # Some passes in, the router can rip up a net that the round did not touch and find no access
     # to one of its pins (DRT-1231 at u_broadcast.row_buffer[194]/D in R5, X7, X8 and X11). The
@@ -279,7 +258,7 @@ if {$needed} {
     }
     set touched 0
     dict for {name places} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $places && $name ni $resized_nets && $name ni $reroute} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq $places && $name ni $reroute} continue
         set net [$block findNet $name]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
