@@ -74,12 +74,6 @@ if {$round > 1 && !$needed} {
 # THRESHOLD SWAP
 # Drivers of nets over the transition limit move from LVT to the SLVT twin, which has the same
 # footprint and pins, so no wire changes. Swapped cells still count against the SLVT share.
-# The data limit is the one that the automotive set-up wrote for the level.
-set handle [open build/automotive/$level.tcl]
-set found_limit [regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} [read $handle] -> slew_limit]
-close $handle
-if {!$found_limit} { error "eco: no data transition limit in build/automotive/$level.tcl" }
-
 # Each pin over the limit in force names its net's driver. Clock tree cells stay as they are, so
 # that no latency moves.
 proc slew_drivers {} {
@@ -118,24 +112,14 @@ proc swap_to_slvt {} {
 }
 
 # Before the round, drivers of nets over the limit are swapped, as the repair would otherwise
-# buffer nets that a faster driver serves.
+# buffer nets that a faster driver serves. Nets that the round neither swaps nor reroutes can
+# still rise by 10 to 16 ps with new neighbours (R6, X11), and the drivers of those that end over
+# the limit are swapped once more after the round.
 set swapped 0
 if {$round == 1 && [dict get $found slew]} { set swapped [swap_to_slvt] }
 set found [violations]
 puts "eco: $swapped drivers swapped to SLVT, violations now $found"
 set needed [expr {[tcl::mathop::+ {*}[dict values $found]] > 0 && $round <= $eco_rounds}]
-
-# MARGINS
-# The round itself changes nets that it doesn't reroute: in R6 two two-pin nets from the route
-# stage at 77 and 89 ps read 93 and 100 ps after it, as their wire capacitance rose by 10 to 23%
-# with new neighbours and their drivers' input slew by 6 ps. A level's settings may therefore
-# give the first round's repair a slew margin (percent), which it applies to the extracted nets
-# too, and a margin below the limit (ps) to which drivers then move to SLVT, which changes no wire.
-# Stronger cells were tried in X11 instead: their nets are rerouted, and two nets of 36 and 42
-# pins came out 18 ps over the limit.
-if {![info exists eco_slew_margin] || $round > 1} { set eco_slew_margin 0 }
-if {![info exists slew_swap_margin] || $round > 1} { set slew_swap_margin 0 }
-if {$eco_slew_margin > 0 && $round <= $eco_rounds} { set needed 1 }
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_trunk_layers -]
@@ -184,8 +168,9 @@ if {$needed} {
     remove_fillers
     global_route -start_incremental
 
-    # A slew margin also splits nets of registers, whose scan paths can then miss hold; the hold
-    # repair below catches them.
+    # The repair touches only the nets over the limit. A margin made it touch many more, and every
+    # net that the round reroutes can come out slower: with a 10% margin (X14) 1,282 nets were
+    # rerouted and register outputs came out at up to 130 ps.
     # Nets that the repair changes have no extraction. A level's settings may name how they are
     # estimated, or the repair sees them without wire.
     if {[info exists eco_estimate]} { est::set_parasitics_src $eco_estimate }
@@ -195,13 +180,7 @@ if {$needed} {
         set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * 1e-6 * $eco_estimate_scale}]]
         set_wire_rc -signal -resistance $resistance -capacitance $capacitance
     }
-    if {[dict get $found slew] || $eco_slew_margin > 0} { repair_design -slew_margin $eco_slew_margin -cap_margin 0 }
-    if {$slew_swap_margin > 0} {
-        set_max_transition [expr {$slew_limit - $slew_swap_margin}] [current_design]
-        set margin_swapped [swap_to_slvt]
-        set_max_transition $slew_limit [current_design]
-        puts "eco: $margin_swapped drivers within $slew_swap_margin ps of the slew limit swapped to SLVT"
-    }
+    if {[dict get $found slew]} { repair_design -slew_margin 0 -cap_margin 0 }
     if {[dict get $found setup]} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }

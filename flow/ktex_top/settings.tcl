@@ -61,7 +61,3 @@ set eco_estimate placement
 # The placement estimate read the six worst pins of R6's first round at 61 to 82% of their routed
 # slew. With wire resistance and capacitance both 1.5 times the platform's it read 86 to 140%.
 set eco_estimate_scale 1.5
-# The first round repairs slew to 10% under the limit, on the route stage's extraction where a net
-# keeps its wires, and then moves drivers within 12 ps of the limit to SLVT (flow/eco.tcl, margins).
-set eco_slew_margin 10
-set slew_swap_margin 12
