@@ -51,11 +51,12 @@ set global_route_options {-allow_congestion}
 set detailed_route_options {-droute_end_iter 20}
 
 # ECO
-# Two rounds. The first leaves a few nets over the slew limit after its late swap (3 in R6's
-# round), and the second repairs only those. Before the late swap, a second round took on every
-# net that the first had left, and its route kept 16 violations after five passes in R6 (M1 and
-# M2 spacing and shorts at cells that the round had placed).
-set eco_rounds 2
+# Up to three rounds. The first leaves a few nets over the slew limit after its late swap (3 in
+# R6's round), and each later round repairs only the nets then over the limit, which its own
+# reroute can add to (one new pin at 90.9 ps after the second round in X15). Before the late swap,
+# a second round took on every net that the first had left, and its route kept 16 violations
+# after five passes in R6 (M1 and M2 spacing and shorts at cells that the round had placed).
+set eco_rounds 3
 set eco_padding 2
 # The repair estimates the nets it changes from placement. With no estimate, the buffer it put
 # on the broadcast select in X7 drove 32 loads over 29 um and read 98 ps once routed.
