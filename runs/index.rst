@@ -413,3 +413,47 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,286 (5.4% SLVT)
      - ``r6_release.rst``
+   * - X11
+     - ktex_top
+     - 7e5fa07 on R6's route; ran to the end at 8b7c136 (rerun on DRT-1231)
+     - ECO round with SLVT and stronger cells within 12 ps of the slew limit; after it, on the flow's extraction, 32 pins over 90 ps at SS, worst 108.1 ps
+     - not read
+     - not read
+     - not read
+     - none
+     - 0 after the reroute
+     - not read
+     - ``x11_top_eco_slew.rst``
+   * - X12
+     - ktex_top
+     - 7e5fa07 with repeaters on long trunk legs, on R6's placement
+     - tree stage; skew 129.6 ps before the trim, registers at 417.7 ps on average
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not kept
+     - ``x12_top_clock_trunks.rst``
+   * - X13
+     - ktex_top
+     - 7e5fa07 with a wide rule and BUFx24 on three trunk nets, on R6's placement
+     - tree stage; the route stage stopped with GRT-0228
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not kept
+     - ``x12_top_clock_trunks.rst``
+   * - X14
+     - ktex_top
+     - d9de661 on R6's route
+     - ECO round with a 10% slew margin (1,282 nets rerouted), second attempt after DRT-1231; after it, on the flow's extraction, 11 nets over 90 ps at SS, worst 130.7 ps
+     - not read
+     - not read
+     - not read
+     - none
+     - 0 after the reroute
+     - not read
+     - ``x11_top_eco_slew.rst``
