@@ -457,3 +457,36 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 after the reroute
      - not read
      - ``x11_top_eco_slew.rst``
+   * - X15
+     - ktex_top
+     - 90c74cd and ab7fc76 (second and third ECO rounds) on R6's final top after the late swap
+     - two more ECO rounds (3 nets, then 1), GDS, sign-off and own checks
+     - +13.4
+     - 0
+     - +0.7 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,296 (5.5% SLVT)
+     - ``x11_top_eco_slew.rst``
+   * - R7 (partition)
+     - ktex_pixel
+     - 8b7c136
+     - ``make -j2 signoff``: synthesis to GDS, ECO round, ``SIGNOFF PASS``
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``r7_release.rst``
+   * - R7 (top)
+     - ktex_top
+     - 8b7c136 to the route, ECO rounds at 80567e9 and 90c74cd
+     - first ECO round as in R6; the second round's detailed route crashed
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - not read
+     - ``r7_release.rst``
