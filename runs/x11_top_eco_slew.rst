@@ -59,4 +59,17 @@ On R6's own round the late swap moves 3 drivers (``_8340_``, ``_8430_``, ``place
 X15: a second round on the nets left (commit 90c74cd)
 -----------------------------------------------------
 
-X15 took R6's final top with the late swap applied (``8_final.odb``, R6's extraction) and ran the ECO stage's second round on it. The round found only the 3 nets over the limit, put 6 buffers on them, repaired 3 hold endpoints within its 3 ps margin and rerouted 13 nets.
+X15 took R6's final top with the late swap applied (``8_final.odb``, R6's extraction) and ran the ECO stage's second round on it. The round found only the 3 nets over the limit, put 6 buffers on them, found 3 hold endpoints within its 3 ps margin (worst +1.3 ps) and added no cell for them, and rerouted 13 nets.
+Its route took 7 passes (113, 83, 83, 13, 13, 1 and 0 violations). On the new extraction setup and hold passed, and one new pin stood over the limit, ``_7750_/A`` at 90.9 ps, the load of a BUFx3 in SLVT whose output read 68.4 ps. A third round (commit ab7fc76) put 2 buffers on that net, found no hold miss, rerouted 3 nets in 6 passes (72, 52, 52, 6, 6, 0) and left no pin over the limit and no setup or hold miss on the flow's extraction. Each round took 45 to 50 minutes with two other runs on the machine, nearly all of it in the detailed route.
+
+X15 went on to the GDS and sign-off in the trial's folder, with R6's partition (its database, views, GDS and sign-off run, which equal R7's) and with the ``ktex_top:electrical`` row taken out of signoff/pending. Its first sign-off ran before the partition's own sign-off run was linked into the trial's folder, so it failed ``levels`` (no run of the partition's own had judged its GDS) and ``record`` (power 42.3 mW without the partitions, against 255.3 mW recorded); every other check passed, electrical and slack included (setup +13.4 ps at SS, hold +0.7 ps at FF, 14,296 cells, DRC and LVS clean). It was run again with the partition's run in place:
+
+   SIGNOFF PASS ktex_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   figures: ... power_mw=255.35 period_ns=0.909 setup_slack_ns=0.013397 hold_slack_ns=0.000684 ...
+
+IR drop is 1.52% on VDD and 1.77% on VSS, as in R6, and the record check passed against R6's figures.
+
+The own checks on X15 (``make -k checks`` in the trial's folder):
+
+- pass: scan shift through all 20 chains, the reset check, flat setup at SS (+13.8 ps) in both modes, the layout targets (SLVT 5.5%, widest plain channel 11.958 um) and the IR sum (2.04% on VDD, 2.54% on VSS, each partition loading the top with 53.27 mW; run after the second sign-off)
+- fail: flat hold at FF, -0.1 ps at one endpoint in both modes (``u_west.shared_q[15]`` to ``u_pixel0/input_data[15]``; R6 read +0.1 ps there), clock transition (20 pins over 60 ps at SS, worst 76.1 ps, 9 at TT, 6 at FF), clock targets (skew 59.7 ps flat, insertion 416.2 ps) and clock routing (1,403 of 4,003 trunk segments at the top).

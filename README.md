@@ -4,37 +4,37 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: not signed off.** Release run R6 (`make -j2 signoff` from a clean clone, runs/r6_release.rst) ran to the end at both levels in both modes. The partition `ktex_pixel` gives `SIGNOFF PASS`, and of the project's own checks only its clock-routing report fails (634 trunk segments below M5). The top `ktex_top` passes setup, hold, DRC, LVS, IR drop and every other sign-off check but one: 8 data pins exceed 90 ps at SS, by at most 10.3 ps (none at TT or FF). Of the own checks, flat timing, scan shift, the reset check and the layout and IR targets pass at the top, while 19 of its clock tree pins exceed 60 ps at SS, its skew and insertion delay miss their targets and its clock-routing report fails. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
+**Status: not signed off.** The partition `ktex_pixel` gives `SIGNOFF PASS` in release run R7 (`make -j2 signoff` from a clean clone, runs/r7_release.rst), with the same figures and views as in R6, and of the project's own checks, run on that same partition in R6 and X15, only its clock-routing report fails (634 trunk segments below M5). The top `ktex_top` gives `SIGNOFF PASS` in trial X15 (runs/x11_top_eco_slew.rst; setup +13.4 ps, hold +0.7 ps, no data pin over 90 ps): R6's routed top, whose route and first ECO round R7 reproduced exactly, taken through the second and third ECO rounds of the current flow. R7's own top stopped in its second ECO round, where the detailed router crashed (segmentation fault after 570 connectivity errors), so no release run has yet signed the top off. Of the own checks at the top, scan shift, the reset check, flat setup at SS, the layout targets and the IR sum (2.54%) pass, while flat hold at FF misses by 0.1 ps at one endpoint, 20 of its clock tree pins exceed 60 ps at SS, its skew and insertion delay miss their targets and its clock-routing report fails. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target | limit | ktex_pixel | ktex_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | open: electrical | R6 |
-| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | +12.2 ps | R6 |
-| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +1.3 ps | R6 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | R7, X15 |
+| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | +13.4 ps | R7, X15 |
+| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +0.7 ps | R7, X15 |
 | setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
-| max transition, data | 90 ps | no pin over | 8 pins over at SS, worst 100.3 ps; none at TT and FF | R6 |
-| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 76.1 ps, 19 pins over at SS; sign-off's check at TT passes | R6, own check |
-| clock skew inside the level | 30 ps | 25.1 ps | 47.1 ps in the flow, 60.7 ps flat | R4, R6, own check |
-| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 415.6 ps flat | R4, R6, own check |
-| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,439 of 4,094 segments | R6, own check |
-| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,286 routed, 6,659 synthesized | R6 |
-| SLVT share | <= 28% | 2.0% | 5.4% | R6, own check |
-| partition utilization | 54% | 53.6% | | R6, own check |
-| plain channels at the top | <= 12 um | | 11.958 um | R6, own check |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 1.52% VDD, 1.77% VSS; 2.54% VSS with the partition | R6 |
-| power at the workload (estimate) | | 53.3 mW | 255.3 mW with the partitions | R6 |
-| DRC and LVS | clean | clean | clean | R6 |
-| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R6, own check |
-| flat timing across the hierarchy | >= 0 | | setup +12.9 ps at SS, hold +0.1 ps at FF | R6, own check |
-| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R6 bench |
-| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R6 bench |
+| max transition, data | 90 ps | no pin over | no pin over | R7, X15 |
+| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 76.1 ps, 20 pins over at SS; sign-off's check at TT passes | R6, X15, own check |
+| clock skew inside the level | 30 ps | 25.1 ps | 47.1 ps in the flow, 59.7 ps flat | R4, X15, own check |
+| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 416.2 ps flat | R4, X15, own check |
+| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,403 of 4,003 segments | R6, X15, own check |
+| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,296 routed, 6,659 synthesized | R7, X15 |
+| SLVT share | <= 28% | 2.0% | 5.5% | R7, X15, own check |
+| partition utilization | 54% | 53.6% | | R7, own check |
+| plain channels at the top | <= 12 um | | 11.958 um | X15, own check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 1.52% VDD, 1.77% VSS; 2.54% VSS with the partition | R7, X15 |
+| power at the workload (estimate) | | 53.3 mW | 255.3 mW with the partitions | R7, X15 |
+| DRC and LVS | clean | clean | clean | R7, X15 |
+| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R6, X15, own check |
+| flat timing across the hierarchy | >= 0 | | setup +13.8 ps at SS; hold -0.1 ps at FF at one endpoint | X15, own check |
+| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R7 bench |
+| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R7 bench |
 | coverage of lines and branches | 90% | 100% | 100% | R6 |
 | mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R4 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R6 is `make -j2 signoff` in a fresh clone, carried forward to commit 96be8f2 between stages, and runs/r6_release.rst says which stage ran at which commit. No stage that ran before a step forward uses a line that the step changed (the top's settings changed only in their ECO lines), but a run of 96be8f2 from a clean checkout has not been made. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates.
+R7 is `make -j2 signoff` in a fresh clone of 8b7c136, carried forward to ab7fc76 between stages, and runs/r7_release.rst says which stage ran at which commit; its partition and the top's stages up to the first ECO round ran to the end, and the top's second round crashed in the detailed router. X15 is the top's second and third ECO rounds of ab7fc76 on R6's final top, after the first round's late swap, which is the database that R7's first round wrote (its extraction equals R6's), followed by the top's GDS, sign-off and own checks; the partition there is R6's, whose views and figures equal R7's. A run of the current flow from a clean checkout to a signed-off top has not been made. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The layout picture is R6's top.
 
 ## Tools
 
