@@ -74,42 +74,7 @@ if {$round > 1 && !$needed} {
 # THRESHOLD SWAP
 # Drivers of nets over the transition limit move from LVT to the SLVT twin, which has the same
 # footprint and pins, so no wire changes. Swapped cells still count against the SLVT share.
-# Each pin over the limit in force names its net's driver. Clock tree cells stay as they are, so
-# that no latency moves.
-proc slew_drivers {} {
-    global reports
-    report_check_types -max_slew -violators > $reports/8_eco_slew.rpt
-    set handle [open $reports/8_eco_slew.rpt]
-    set drivers {}
-    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $handle]] {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} continue
-        set net [get_nets -of_objects $pin]
-        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-            lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        }
-    }
-    close $handle
-    return [lsort -unique $drivers]
-}
-
-proc swap_to_slvt {} {
-    set swapped 0
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set before $swapped
-        foreach inst [slew_drivers] {
-            set name [[$inst getMaster] getName]
-            if {![string match *_ASAP7_75t_L $name]} continue
-            set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
-            if {$twin eq "NULL"} continue
-            $inst swapMaster $twin
-            incr swapped
-        }
-        if {$swapped == $before} break
-    }
-    return $swapped
-}
+source flow/slvt_swap.tcl
 
 # Before the round, drivers of nets over the limit are swapped, as the repair would otherwise
 # buffer nets that a faster driver serves. Nets that the round neither swaps nor reroutes can
@@ -270,12 +235,16 @@ if {$needed} {
     puts "eco: violations after round $round $found"
 
     # Drivers still over the limit after the reroute move to SLVT in place, which changes no
-    # wire, so the extraction stands.
+    # wire, so the extraction stands. The swap runs in a session of its own (flow/eco_swap.tcl).
+    # In R7 this session swapped them after its extraction and wrote the database again, and the
+    # next round's router found the untouched nets' routes unusable: its first pass stood at
+    # 234,372 violations at 20%, against 36 in X15 on the same round with the swap made in a new
+    # session, and it ended with 570 broken nets and a crash. The file names the round.
     if {[dict get $found slew]} {
-        set late [swap_to_slvt]
-        set found [violations]
-        puts "eco: $late drivers swapped to SLVT after round $round, violations now $found"
-        if {$late > 0} { write_db $build/$level/8_final.odb }
+        set handle [open $build/$level/8_eco_swap.txt w]
+        puts $handle $round
+        close $handle
+        puts "eco: [sta::max_slew_violation_count] pins over the slew limit after round $round, left to the late swap"
     }
 }
 

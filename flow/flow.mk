@@ -42,11 +42,16 @@ ktex_stage = cd $(KTEX_ROOT) && mkdir -p $(KTEX_BUILD)/$(1)/logs && \
 
 # A round whose router stopped on a pin without access exits with 3 and runs again, up to four
 # times, with that pin's net rerouted (flow/eco.tcl). Each stopped attempt keeps its log.
+# A round that ends with pins over the slew limit leaves 8_eco_swap.txt, and its late swap then
+# runs in a session of its own (flow/eco_swap.tcl).
 ktex_eco_round = for attempt in 1 2 3 4; do \
 	  ( $(call ktex_stage,$(1),8_eco_$(2),flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=$(2)) ); status=$$?; \
 	  [ $$status -eq 3 ] || break; \
 	  cp $(KTEX_BUILD)/$(1)/logs/8_eco_$(2).log $(KTEX_BUILD)/$(1)/logs/8_eco_$(2)_attempt$$attempt.log; \
-	done; exit $$status
+	done; \
+	if [ $$status -eq 0 ] && [ -f $(KTEX_BUILD)/$(1)/8_eco_swap.txt ]; then \
+	  ( $(call ktex_stage,$(1),8_eco_$(2)_swap,flow/eco_swap.tcl,KTEX_CORNER="SS FF") ); status=$$?; \
+	fi; exit $$status
 
 define ktex_level
 $(1)_NETLIST := $(KTEX_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
@@ -95,8 +100,9 @@ $(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/6_cts.odb $(KTEX_ROOT)/flow/r
 # access point of a register's pin that the first had routed (DRT-1231 in X8). A round beyond the
 # level's count, or after a clean one, ends at once.
 $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_BUILD)/$(1)/8_final.spef &: $(KTEX_BUILD)/$(1)/7_route.odb \
-		$(KTEX_ROOT)/flow/eco.tcl $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
-	rm -f $(KTEX_BUILD)/$(1)/8_eco_reroute_*.txt
+		$(KTEX_ROOT)/flow/eco.tcl $(KTEX_ROOT)/flow/eco_swap.tcl $(KTEX_ROOT)/flow/slvt_swap.tcl \
+		$(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
+	rm -f $(KTEX_BUILD)/$(1)/8_eco_reroute_*.txt $(KTEX_BUILD)/$(1)/8_eco_swap.txt
 	$$(call ktex_eco_round,$(1),1)
 	$$(call ktex_eco_round,$(1),2)
 	$$(call ktex_eco_round,$(1),3)
