@@ -23,10 +23,15 @@ The top's first ECO round rerouted 722 nets and routed clean, as R6's did, and i
    Segmentation fault
    make: *** [flow/flow.mk:138: .../build/flow/ktex_top/8_final.odb] Error 139
 
-The first pass had reported pins not visited by their guides in 2,731 messages on 2,592 nets (``Error: net16133 11 pin not visited #guides = 112``), and 570 connectivity breaks followed. Trial X15 ran the same round on R6's final database with the late swap applied by a script of the same lines in a session of its own, and its route converged in 7 passes; the difference between the two inputs was not found. The first round writes the final database twice in one session (before and after the late swap), which X15's input did not go through, and that is the first suspect. The session ended before the round could be run again, so R7 has no top sign-off, and the top's figures in the README come from X15 (``x11_top_eco_slew.rst``).
+The first pass had reported pins not visited by their guides in 2,731 messages on 2,592 nets (``Error: net16133 11 pin not visited #guides = 112``), and 570 connectivity breaks followed. Trial X15 ran the same round on R6's final database with the late swap applied by a script of the same lines in a session of its own, and its route converged in 7 passes. The session ended before the round could be run again, so R7 has no top sign-off, and the top's figures in the README come from X15 (``x11_top_eco_slew.rst``).
+
+Cause
+-----
+
+Both second rounds began alike: the same slew and hold repair (3 nets, 6 buffers), the same 13 nets rerouted, the same 141,836 guides and track assignment. They parted in the router's first pass, at 20% of which R7 counted 234,372 violations and X15 36. The first round of R7 writes the final database before its extraction and, after the late swap, a second time. That second database is 183.1 MB against 174.4 MB for R6's, and it carries the extraction's RC network: 15,651 of its 15,665 nets have RC segments, against none in R6's final database or in one that the late swap wrote in a session of its own. The late swap now runs in a session of its own, on the round's database and extraction (``flow/eco_swap.tcl``, commit 103b55f); on R6's round it swapped 3 drivers and left 3 pins over the limit of 8, as R7's in-session swap did, and wrote a database without RC segments. Release run R8 runs the flow with that change from a clean clone.
 
 What is open
 ------------
 
-- The top's second ECO round in a release run: the router crash above.
+- The top's second ECO round in a release run: the router crash above, whose cause is found and removed at 103b55f (R8).
 - The own checks' misses at the top (clock transition, skew and insertion delay, clock routing, and flat hold at FF by 0.1 ps at one endpoint in X15) and the partition's clock routing, each in signoff/pending with its figure.
