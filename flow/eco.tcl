@@ -151,7 +151,7 @@ if {$needed} {
     }
     # Slew buffers split a register's output net, and a scan path on the same net then loses
     # the load that gave it hold margin, so hold is repaired in every round. The margin is small,
-    # so that only paths near a miss get delay cells.
+    # so that only paths near a miss get delay cells; a level's settings may name another.
     # At the top scan_en takes its shift-mode minimum delay for this repair, as in the clock tree
     # stage. In the partition the extra hold buffers left a scan enable pin without router access
     # (DRT-1231) in run R4.
@@ -159,7 +159,8 @@ if {$needed} {
     if {$level eq "ktex_top"} {
         set_input_delay {*}[at_mean_arrival [get_property [lindex [all_clocks] 0] name]] -min 0 [get_ports scan_en]
     }
-    repair_timing -hold -hold_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    if {![info exists eco_hold_margin]} { set eco_hold_margin 3 }
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     set_case_analysis 0 [get_ports scan_en]
 
     # Cells that kept their master and place are locked, so the legalizer moves only the new ones.

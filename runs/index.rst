@@ -490,3 +490,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - not read
      - ``r7_release.rst``
+   * - X16
+     - ktex_top
+     - 103b55f with the top's ECO hold margin at 6 ps, on R7's routed top and partition (equal to R8's)
+     - three ECO rounds (1,022, 27 and 8 nets rerouted), GDS, sign-off and flat timing; flat hold at FF +1.3 ps
+     - +13.9
+     - 0
+     - +0.25 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,456 (5.4% SLVT)
+     - ``x16_top_eco_hold.rst``

@@ -57,6 +57,13 @@ set detailed_route_options {-droute_end_iter 20}
 # a second round took on every net that the first had left, and its route kept 16 violations
 # after five passes in R6 (M1 and M2 spacing and shorts at cells that the round had placed).
 set eco_rounds 3
+# The partitions' timing views hold scalar setup and hold values, measured in the partition
+# from an ideal clock edge. Flat timing read paths into a partition's input registers up to
+# 4.1 ps worse than the views did (X15 at FF: pix_data[15] +4.0 ps in the views, -0.1 ps flat);
+# the clock's 12 ps of transition at the partition's pin alone adds 2.4 ps to that input's hold
+# value. The top's rounds therefore repair hold to 6 ps: in X16 flat hold at FF came to +1.3 ps,
+# and sign-off's on the views to +0.25 ps.
+set eco_hold_margin 6
 set eco_padding 2
 # The repair estimates the nets it changes from placement. With no estimate, the buffer it put
 # on the broadcast select in X7 drove 32 loads over 29 um and read 98 ps once routed.
