@@ -501,3 +501,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,456 (5.4% SLVT)
      - ``x16_top_eco_hold.rst``
+   * - R8 (partition)
+     - ktex_pixel
+     - 103b55f, clean clone, untouched
+     - synthesis to ``SIGNOFF PASS`` and own checks; views equal R7's
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``r8_release.rst``
+   * - R8 (top)
+     - ktex_top
+     - 103b55f, clean clone, untouched
+     - synthesis to ``SIGNOFF PASS`` (three ECO rounds) and own checks; final netlist and extraction equal X15's
+     - +13.4
+     - 0
+     - +0.7 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,296 (5.5% SLVT)
+     - ``r8_release.rst``

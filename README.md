@@ -4,37 +4,37 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: not signed off.** The partition `ktex_pixel` gives `SIGNOFF PASS` in release run R7 (`make -j2 signoff` from a clean clone, runs/r7_release.rst), with the same figures and views as in R6, and of the project's own checks, run on that same partition in R6 and X15, only its clock-routing report fails (634 trunk segments below M5). The top `ktex_top` gives `SIGNOFF PASS` in trial X15 (runs/x11_top_eco_slew.rst; setup +13.4 ps, hold +0.7 ps, no data pin over 90 ps): R6's routed top, whose route and first ECO round R7 reproduced exactly, taken through the second and third ECO rounds of the current flow. R7's own top stopped in its second ECO round, where the detailed router crashed (segmentation fault after 570 connectivity errors), so no release run has yet signed the top off. Of the own checks at the top, scan shift, the reset check, flat setup at SS, the layout targets and the IR sum (2.54%) pass, while flat hold at FF misses by 0.1 ps at one endpoint, 20 of its clock tree pins exceed 60 ps at SS, its skew and insertion delay miss their targets and its clock-routing report fails. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
+**Status: signed off at both levels in release run R8; own checks open.** Release run R8 (`make -j2 signoff` from a clean clone of 103b55f, untouched to its end, runs/r8_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and for the top `ktex_top`, in both modes. Of the project's own checks, scan shift through all 20 chains, the reset check, flat setup at SS, the layout targets and the IR sum pass; flat hold at FF misses by 0.1 ps at one endpoint, 20 pins of the top's clock tree exceed 60 ps at SS, the top's skew and insertion delay miss their targets, and the clock-routing reports of both levels fail. Since R8 the top's ECO rounds repair hold to 6 ps (5e79acb), as the partitions' timing views read paths into their inputs up to 4.1 ps better than flat timing: trial X16 ran those rounds on R8's own route and gave `SIGNOFF PASS` with flat hold at FF of +1.3 ps (runs/x16_top_eco_hold.rst), and a release run of that commit has not been made. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target | limit | ktex_pixel | ktex_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | R7, X15 |
-| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | +13.4 ps | R7, X15 |
-| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +0.7 ps | R7, X15 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS (X16: PASS) | R8, X16 |
+| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | +13.4 ps (X16: +13.9 ps) | R8, X16 |
+| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +0.7 ps (X16: +0.25 ps) | R8, X16 |
 | setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
-| max transition, data | 90 ps | no pin over | no pin over | R7, X15 |
-| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 76.1 ps, 20 pins over at SS; sign-off's check at TT passes | R6, X15, own check |
-| clock skew inside the level | 30 ps | 25.1 ps | 47.1 ps in the flow, 59.7 ps flat | R4, X15, own check |
-| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 416.2 ps flat | R4, X15, own check |
-| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,403 of 4,003 segments | R6, X15, own check |
-| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,296 routed, 6,659 synthesized | R7, X15 |
-| SLVT share | <= 28% | 2.0% | 5.5% | R7, X15, own check |
-| partition utilization | 54% | 53.6% | | R7, own check |
-| plain channels at the top | <= 12 um | | 11.958 um | X15, own check |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 1.52% VDD, 1.77% VSS; 2.54% VSS with the partition | R7, X15 |
-| power at the workload (estimate) | | 53.3 mW | 255.3 mW with the partitions | R7, X15 |
-| DRC and LVS | clean | clean | clean | R7, X15 |
-| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R6, X15, own check |
-| flat timing across the hierarchy | >= 0 | | setup +13.8 ps at SS; hold -0.1 ps at FF at one endpoint | X15, own check |
-| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R7 bench |
-| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R7 bench |
-| coverage of lines and branches | 90% | 100% | 100% | R6 |
-| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R4 |
+| max transition, data | 90 ps | no pin over | no pin over | R8 |
+| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 76.1 ps, 20 pins over at SS (9 at TT, 6 at FF); sign-off's clock check passes | R8, own check |
+| clock skew inside the level | 30 ps | 25.1 ps | 45.4 ps in the flow, 59.7 ps flat | R4, R8, own check |
+| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 416.2 ps flat | R4, R8, own check |
+| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,403 of 4,003 segments | R8, own check |
+| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,296 routed, 6,659 synthesized | R8 |
+| SLVT share | <= 28% | 2.0% | 5.5% | R8, own check |
+| partition utilization | 54% | 53.6% | | R8, own check |
+| plain channels at the top | <= 12 um | | 11.958 um | R8, own check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 1.52% VDD, 1.77% VSS; 2.54% VSS with the partition | R8 |
+| power at the workload (estimate) | | 53.3 mW | 255.3 mW with the partitions | R8 |
+| DRC and LVS | clean | clean | clean | R8 |
+| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R8, own check |
+| flat timing across the hierarchy | >= 0 | | setup +13.8 ps at SS; hold -0.1 ps at FF at one endpoint (X16: +1.3 ps) | R8, X16, own check |
+| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R8 bench |
+| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R8 bench |
+| coverage of lines and branches | 90% | 100% | 100% | R6; sign-off's coverage check passes in R8 |
+| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R8 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R7 is `make -j2 signoff` in a fresh clone of 8b7c136, carried forward to ab7fc76 between stages, and runs/r7_release.rst says which stage ran at which commit; its partition and the top's stages up to the first ECO round ran to the end, and the top's second round crashed in the detailed router. X15 is the top's second and third ECO rounds of ab7fc76 on R6's final top, after the first round's late swap, which is the database that R7's first round wrote (its extraction equals R6's), followed by the top's GDS, sign-off and own checks; the partition there is R6's, whose views and figures equal R7's. A run of the current flow from a clean checkout to a signed-off top has not been made. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The layout picture is R6's top.
+R8 is `make -j2 signoff` in a fresh clone of 103b55f, untouched from synthesis to the own checks; its partition's views equal R7's and its top's final netlist and extraction equal trial X15's. X16 is the top's three ECO rounds of 5e79acb, which repair hold to 6 ps, on R7's routed top and partition (which R8 reproduced byte for byte), followed by the top's GDS, sign-off and flat timing. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The layout picture is R8's top.
 
 ## Tools
 
@@ -46,9 +46,9 @@ The project needs the installed `signoff` command (the project's sign-off, confi
 .ci/run
 ```
 
-It runs `make ci` in about 6 minutes: the reference model's own checks, `signoff run --only lock,design,bench` at both levels, mutants and coverage at both levels, the partition's flow through placement, `signoff run --early` on both levels (the top with views of the placed partition), and the floorplan and scan check on the placed partition.
+It runs `make ci` in about 9 minutes: the reference model's own checks, `signoff run --only lock,design,bench` at both levels, mutants and coverage at both levels, the partition's flow through placement, `signoff run --early` on both levels (the top with views of the placed partition), and the floorplan and scan check on the placed partition.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R6, at four threads a stage, the partition went from synthesis to its views in 62 minutes, the top's route stage took 46 minutes, its ECO round 39 and its sign-off 37 (nearly all of it DRC), and the own checks took 11 minutes. `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R8, at four threads a stage, the partition went from synthesis to its views in 81 minutes and its sign-off took 15; the top's route stage took 64 minutes, its three ECO rounds 60, 63 and 53, its sign-off 49 and the own checks 15, 6 hours 38 minutes in all. `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
 
 ## Layout of the repository
 
