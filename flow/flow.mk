@@ -2,7 +2,11 @@ KTEX_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 KTEX_RTL ?= $(KTEX_ROOT)/rtl
 KTEX_BUILD ?= $(KTEX_ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
-KTEX_THREADS := 4
+# Threads for each OpenROAD session and for synthesis. A run repeats exactly only at the same count.
+# At four, release run R8 took 6 hours 38 minutes, most of it in the top's detailed routes (about
+# 3.7 of four threads busy); eight bring a release run within a working session, and make -j2 then
+# overlaps two stages on a 15-core host only while both levels are in their early stages.
+KTEX_THREADS := 8
 
 KTEX_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 KTEX_RTL_FILES = $(sort $(wildcard $(KTEX_RTL)/*.v))
