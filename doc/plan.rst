@@ -311,6 +311,8 @@ The store macros hold every input for 50 ps. Their clock pins get the same treat
 
 At the top the builder's clusters follow an H-tree, which splits a line of registers along one axis only. The east output registers stand in rows along the east edge, and their leaves reached 190 um and 104 ps at SS (run R4). After the tree is built, a leaf whose pins span more than 50 um (half perimeter) is therefore cut in halves along its longer side until each part fits, and each part gets a copy of the leaf buffer on the same input net. A net that feeds leaf buffers and is itself driven by a buffer is cut the same way at 80 um. No level is added, so the tree stays balanced. Nets higher up are not cut, because a part's wire moves to the net above: cut everywhere, the mean latency rose by 79 ps, and the copies on a clock gate's output took it to 368 ps (run X7).
 
+Three nets above those still spread their loads over 190 to 230 um from a BUFx12 in their middle: the root of the ungated registers and the root behind the held-beat gate, whose wires the cuts below had moved up, and the root behind pixel 2's output gate, which a gate drives and which was therefore not cut. Their far loads read up to 75.8 ps at SS (release run R9), and repeaters on those legs added a level to some branches only, which the latency balance did not follow (trial X12). A clock net above the leaves whose loads span more than 150 um is therefore cut too, at 80 um, and the cell that drives its copies is swapped for a stronger one of the same kind: ``BUFx24`` for the buffer above the ungated registers' root, ``ICGx8DC`` (the kit's largest gate with the pins and function of ``ICGx1``) for the two clock gates. No level is added, and the swap leaves the gate's logic as it was. The palette gate's root, 139 um across, read 52 ps and stays whole. In trial X17 on R8's placed top the worst tree pin of the top read 50.3 ps at SS, and no pin exceeded 60 ps at any corner.
+
 Hold repair at the top uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the flow otherwise keeps out with the other fractional-drive cells. The west inputs, with a minimum input delay of 0, and the scan paths between gated branches need most of the hold delay, and these cells give it in about half the cells that ``BUFx2`` would take. The number of hold buffers follows the skew among the top's gated branches closely: trial trees that differed only in clustering needed between 269 and 2,800.
 
 Each stage's data registers sit behind a clock gate (``ktex_clock_gate``, the kit's integrated clock gate with ``scan_en`` on its test enable), enabled by the valid that enters the stage. The idle half of the macro address register is enabled by the broadcast valid and its active half by the quad valid, because it carries broadcast addresses in cycles without quads.

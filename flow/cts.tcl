@@ -126,6 +126,57 @@ if {[info exists clock_net_span]} {
     puts "cts: [dict get $copies 0] leaf buffer copies, [dict get $copies 1] copies on nets that feed leaves"
 }
 
+# LONG ROOTS
+# Copies on a net that feeds leaves move its wire up to the net above, and a gate's branch has no
+# buffer above that net to split. In run R8 three such nets spread their loads over 190 to 230 um
+# from a BUFx12 in the middle, and the far loads read 65 to 76 ps at SS. A clock net above the
+# leaves whose loads span more than clock_root_span (half perimeter) is split at clock_feed_span as
+# well, and the cell that drives its copies is swapped for a stronger one of the same kind: a
+# buffer for clock_feed_buffer, a clock gate for clock_feed_gate. The tree gains no level. The
+# nets are chosen before any is split, since a split spreads the loads of the net above.
+proc clock_net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+if {[info exists clock_root_span]} {
+    set long_roots {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[clock_net_level $net] < 1} continue
+        if {[clock_net_span $net] > $clock_root_span} { lappend long_roots $net }
+    }
+    foreach net $long_roots {
+        set span [clock_net_span $net]
+        set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        set feed [expr {$feed eq "NULL" ? "NULL" : [$feed getFirstOutput]}]
+        set stronger ""
+        if {$feed ne "NULL"} {
+            set feed_cell [[[$feed getInst] getMaster] getName]
+            if {[string match BUF* $feed_cell]} { set stronger $clock_feed_buffer }
+            if {[string match ICG* $feed_cell]} { set stronger $clock_feed_gate }
+        }
+        if {$stronger eq ""} {
+            puts [format "cts: %s over %.1f um left whole, no buffer or clock gate drives it" [$net getName] $span]
+            continue
+        }
+        set parts [expr {[split_clock_net $block $net $clock_feed_span] + 1}]
+        [$feed getInst] swapMaster [[ord::get_db] findMaster $stronger]
+        puts [format "cts: %s over %.1f um in %d parts, %s now %s" [$net getName] $span $parts [[$feed getInst] getName] $stronger]
+    }
+    global_connect
+}
+
 # CLOCK PORT BUFFER
 # Where the root buffer stands far from the clock pin, the port's driver would see the whole wire.
 # A buffer beside the pin then drives it.

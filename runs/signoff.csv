@@ -24,11 +24,11 @@ ktex_top,core_area_um2,80835.7
 ktex_top,die_area_um2,82101.1
 ktex_top,excepted_endpoints,0
 ktex_top,exceptions,1
-ktex_top,hold_slack_ns,0.001343
+ktex_top,hold_slack_ns,0.004517
 ktex_top,latency_difference_between_runs,0
 ktex_top,period_ns,0.909
 ktex_top,power_mw,255.345
-ktex_top,setup_slack_ns,0.01218
+ktex_top,setup_slack_ns,0.035678
 ktex_top,synth_cells,6659
 ktex_top,timed_endpoints,15301
 ktex_top,wire_length_um,264962

@@ -28,6 +28,12 @@ set clock_cluster_diameter 30
 set clock_net_span 50.0
 # Nets of 14 to 20 leaf buffers over 140 um of trunk read up to 90 ps at SS.
 set clock_feed_span 80.0
+# Nets above them whose loads span more than this are split too (see flow/cts.tcl, "LONG ROOTS").
+# The palette gate's root, 139 um across, read 52 ps at SS in R8 and is left whole.
+set clock_root_span 150.0
+set clock_feed_buffer BUFx24_ASAP7_75t_SL
+# The largest gate of the kit with the same pins and function as ICGx1.
+set clock_feed_gate ICGx8DC_ASAP7_75t_L
 # Trunks cross the whole die here, so they are buffered at least every 60 um.
 set clock_tree_options {-distance_between_buffers 60}
 set clock_macro_cluster_size 8
