@@ -523,3 +523,36 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,296 (5.5% SLVT)
      - ``r8_release.rst``
+   * - R9 (partition)
+     - ktex_pixel
+     - 84545bb, clean clone, untouched, eight threads a stage
+     - synthesis to ``SIGNOFF PASS`` and own checks; views equal R8's
+     - +22.0
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,696 (2.0% SLVT)
+     - ``r9_release.rst``
+   * - R9 (top)
+     - ktex_top
+     - 84545bb, clean clone, untouched, eight threads a stage
+     - synthesis to ``SIGNOFF PASS`` (three ECO rounds, hold repaired to 6 ps) and own checks; final netlist equals X16's; flat hold at FF +1.3 ps
+     - +13.9
+     - 0
+     - +0.25 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,456 (5.4% SLVT)
+     - ``r9_release.rst``
+   * - X17
+     - ktex_top
+     - 9cacade with the long roots cut (flow/cts.tcl, "LONG ROOTS"), on R8's placed top and partition, six threads a stage
+     - clock tree to sign-off and own checks: every check but ``record`` passes (setup slack moved beyond the record); top clock transition 50.3 ps at SS, none over 60 ps
+     - +35.7
+     - 0
+     - +4.5 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,613 (5.5% SLVT)
+     - ``x17_top_long_roots.rst``

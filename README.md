@@ -4,37 +4,37 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: signed off at both levels in release run R8; own checks open.** Release run R8 (`make -j2 signoff` from a clean clone of 103b55f, untouched to its end, runs/r8_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and for the top `ktex_top`, in both modes. Of the project's own checks, scan shift through all 20 chains, the reset check, flat setup at SS, the layout targets and the IR sum pass; flat hold at FF misses by 0.1 ps at one endpoint, 20 pins of the top's clock tree exceed 60 ps at SS, the top's skew and insertion delay miss their targets, and the clock-routing reports of both levels fail. Since R8 the top's ECO rounds repair hold to 6 ps (5e79acb), as the partitions' timing views read paths into their inputs up to 4.1 ps better than flat timing: trial X16 ran those rounds on R8's own route and gave `SIGNOFF PASS` with flat hold at FF of +1.3 ps (runs/x16_top_eco_hold.rst), and a release run of that commit has not been made. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
+**Status: signed off at both levels in release run R9; own checks open.** Release run R9 (`make -j2 signoff` from a clean clone of 84545bb, untouched to its end, runs/r9_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and for the top `ktex_top`, in both modes. Of the project's own checks, scan shift through all 20 chains, the reset check, flat timing across the hierarchy (setup at SS and hold at FF, both modes), the layout targets and the IR sum pass; 19 pins of the top's clock tree exceed 60 ps at SS, the top's skew and insertion delay miss their targets, and the clock-routing reports of both levels fail. Since R9 the top's clock tree cuts its three long roots and drives them harder (fc067a4, doc/plan.rst, "Clocks"): trial X17 ran that tree on R8's placed top and partition to sign-off, with no tree pin over 60 ps at any corner (worst 50.3 ps at SS), setup +35.7 ps and hold +4.5 ps, and every sign-off check passed but `record`, which its improved setup slack moved out of tolerance and which now holds X17's figures (runs/x17_top_long_roots.rst); a release run of that commit has not been made. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target | limit | ktex_pixel | ktex_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS (X16: PASS) | R8, X16 |
-| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | +13.4 ps (X16: +13.9 ps) | R8, X16 |
-| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +0.7 ps (X16: +0.25 ps) | R8, X16 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | R9 |
+| setup slack at SS, sign-off extraction | >= 0 | +22.0 ps | +13.9 ps | R9 |
+| hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +0.25 ps | R9 |
 | setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
-| max transition, data | 90 ps | no pin over | no pin over | R8 |
-| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps | 76.1 ps, 20 pins over at SS (9 at TT, 6 at FF); sign-off's clock check passes | R8, own check |
-| clock skew inside the level | 30 ps | 25.1 ps | 45.4 ps in the flow, 59.7 ps flat | R4, R8, own check |
-| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 416.2 ps flat | R4, R8, own check |
-| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,403 of 4,003 segments | R8, own check |
-| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,296 routed, 6,659 synthesized | R8 |
-| SLVT share | <= 28% | 2.0% | 5.5% | R8, own check |
-| partition utilization | 54% | 53.6% | | R8, own check |
-| plain channels at the top | <= 12 um | | 11.958 um | R8, own check |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 1.52% VDD, 1.77% VSS; 2.54% VSS with the partition | R8 |
-| power at the workload (estimate) | | 53.3 mW | 255.3 mW with the partitions | R8 |
-| DRC and LVS | clean | clean | clean | R8 |
-| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R8, own check |
-| flat timing across the hierarchy | >= 0 | | setup +13.8 ps at SS; hold -0.1 ps at FF at one endpoint (X16: +1.3 ps) | R8, X16, own check |
-| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R8 bench |
-| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R8 bench |
-| coverage of lines and branches | 90% | 100% | 100% | R6; sign-off's coverage check passes in R8 |
-| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R8 |
+| max transition, data | 90 ps | no pin over | no pin over | R9 |
+| clock transition at every tree pin, all corners and modes | 60 ps | within 60 ps | 75.8 ps, 19 pins over at SS (9 at TT, 6 at FF); sign-off's clock check passes (X17: 50.3 ps, none over) | R9, X17, own check |
+| clock skew inside the level | 30 ps | 26.7 ps flat | 45.4 ps in the flow, 59.0 ps flat | R4, R9, own check |
+| insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 416.1 ps flat | R4, R9, own check |
+| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,415 of 4,010 segments | R9, own check |
+| cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,456 routed, 6,659 synthesized | R9 |
+| SLVT share | <= 28% | 2.0% | 5.4% | R9, own check |
+| partition utilization | 54% | 53.6% | | R9, own check |
+| plain channels at the top | <= 12 um | | 11.958 um | R9, own check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.77% | 1.52% VDD, 1.77% VSS; 2.54% VSS with the partition | R9 |
+| power at the workload (estimate) | | 53.3 mW | 255.35 mW with the partitions | R9 |
+| DRC and LVS | clean | clean | clean | R9 |
+| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R9, own check |
+| flat timing across the hierarchy | >= 0 | | setup +13.8 ps at SS, hold +1.3 ps at FF, both modes | R9, own check |
+| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R9 bench |
+| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R9 bench |
+| coverage of lines and branches | 90% | 100% | 100% | R6; sign-off's coverage check passes in R9 |
+| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R9 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R8 is `make -j2 signoff` in a fresh clone of 103b55f, untouched from synthesis to the own checks; its partition's views equal R7's and its top's final netlist and extraction equal trial X15's. X16 is the top's three ECO rounds of 5e79acb, which repair hold to 6 ps, on R7's routed top and partition (which R8 reproduced byte for byte), followed by the top's GDS, sign-off and flat timing. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The layout picture is R8's top.
+R9 is `make -j2 signoff` in a fresh clone of 84545bb, untouched from synthesis to the own checks; its partition's views equal R8's, and its top's final netlist equals that of trial X16, which had first run the ECO rounds that repair hold to 6 ps. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The layout picture is R9's top.
 
 ## Tools
 
@@ -48,7 +48,7 @@ The project needs the installed `signoff` command (the project's sign-off, confi
 
 It runs `make ci` in about 9 minutes: the reference model's own checks, `signoff run --only lock,design,bench` at both levels, mutants and coverage at both levels, the partition's flow through placement, `signoff run --early` on both levels (the top with views of the placed partition), and the floorplan and scan check on the placed partition.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R8, at four threads a stage, the partition went from synthesis to its views in 81 minutes and its sign-off took 15; the top's route stage took 64 minutes, its three ECO rounds 60, 63 and 53, its sign-off 49 and the own checks 15, 6 hours 38 minutes in all. `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R9, at eight threads a stage, the partition went from synthesis to its views in 47 minutes and its sign-off took 12; the top's route stage took 34 minutes, its three ECO rounds 29, 34 and 28, its sign-off 44 and the own checks 13, 4 hours in all (R8 took 6 hours 38 minutes at four threads). `make views` collects the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF and SDC) under `build/handoff/`.
 
 ## Layout of the repository
 
