@@ -105,7 +105,7 @@ Own checks
      -
    * - clock transition, partition
      - pass
-     - within 60 ps at every tree pin, all corners and modes
+     - worst 55.6 ps at SS (46.1 at TT, 42.1 at FF)
    * - clock transition, top
      - fail
      - 19 tree pins over 60 ps at SS (9 at TT, 6 at FF), worst 75.8 ps at ``clknet_1_0__leaf_clk_regs_copy3/A``

@@ -15,7 +15,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 | hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +0.25 ps | R9 |
 | setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
 | max transition, data | 90 ps | no pin over | no pin over | R9 |
-| clock transition at every tree pin, all corners and modes | 60 ps | within 60 ps | 75.8 ps, 19 pins over at SS (9 at TT, 6 at FF); sign-off's clock check passes (X17: 50.3 ps, none over) | R9, X17, own check |
+| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps at SS | 75.8 ps, 19 pins over at SS (9 at TT, 6 at FF); sign-off's clock check passes (X17: 50.3 ps, none over) | R9, X17, own check |
 | clock skew inside the level | 30 ps | 26.7 ps flat | 45.4 ps in the flow, 59.0 ps flat | R4, R9, own check |
 | insertion delay, top port to any register | 350 ps | 225 ps inside the partition | 416.1 ps flat | R4, R9, own check |
 | clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments | 1,415 of 4,010 segments | R9, own check |
