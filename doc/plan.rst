@@ -300,14 +300,38 @@ The top's clock enters on the west edge at the spine. Its trunk runs on M6 along
      - target
    * - clock transition at every pin of the tree
      - 60 ps
-   * - skew inside a level
+   * - skew among the balanced sinks of a level
      - 30 ps
    * - insertion delay from the top's port to any register
      - 350 ps
+   * - lead of the store macros' clock pins before the mean of the top's registers (designed offset)
+     - 60 ps, within 6 ps
+
+A level's balanced sinks are the top's registers, or a partition's registers and its SRAMs. The store macros' clock pins are a designed offset and stay out of the top's skew. A sink that is neither balanced nor a designed offset fails the check. Skew, insertion and lead are late arrivals of the rising edge, with the automotive derates (1.092 on cells, 1.05 on nets) in at both levels, because both are timed in one flat session with both set-ups sourced. Skew is therefore a spread of late arrivals and carries no early/late split. In R9 the deepest register read 416.1 ps, and 382.6 ps without the derates.
 
 The partitions' clock pins are not left to the tree builder. On its macro tree they sat with the top's clock gates, and the builder delayed the gates by the partitions' internal insertion (about 190 ps at SS), which put the top's registers about 90 ps after the partitions' registers and called for 3,141 hold buffers (run T5). The pins are taken off before the tree is built and get a tree of their own afterwards: a buffer at the spine's centre, fed from the clock port's buffer, drives one buffer above each partition column, and each of those drives the two clock pins of its column. The four pins are then clocked within 1 ps of each other, and a partition's registers land near the mean arrival of the top's registers (run T6).
 
 The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean. A branch's delay buffers are spaced evenly along the line from the port buffer to the branch's own buffer, so that they also repeat that wire. Stacked at the store, they left the wire unbuffered, and since its delay does not shrink at FF the store was then clocked 66 ps after its palette register there (trial T9).
+
+The lead is a designed offset, set by hold at SS for a register whose output is wired straight to ``wd_in``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - macro hold
+     - 50
+   * - hold uncertainty
+     - 8
+   * - early/late split of a register's clock below the port buffer (R9: 346.0 late and 290.0 early at the top's mean, less 4.5 shared)
+     - 51.5
+   * - register clock-to-output, early (R9)
+     - -55.3
+   * - least lead
+     - 54.2
+
+The register's clock-to-output about covers the split, so the lead itself carries the hold and its uncertainty, 58 ps, rounded up to 60 ps. Below 54.2 ps such a register misses hold, which sets the tolerance at 6 ps. We hold the lead within 6 ps above the value too, although setup leaves far more room, because a larger lead only spends write-path slack and moves the macros' read data earlier. At a lead of 66 ps the write path keeps 661 ps of derated logic and wire after the 909 ps period, the 27 ps setup uncertainty, the macro's 50 ps setup, the register's clock-to-output (61.1 ps late) and the macro clock's early/late split (48.2 ps, less 4.5 shared), and R9's longest write path took 445 ps. At FF the lead shrinks with the tree to about 40 ps, and hold there rests on the logic ahead of ``wd_in``, which the flat hold check times. In R9 the store's pins led by 32.3 to 35.5 ps after routing, against 63.5 to 66.7 ps when the tree was built on placement estimates, so the lead missed its target.
 
 At the top the builder's clusters follow an H-tree, which splits a line of registers along one axis only. The east output registers stand in rows along the east edge, and their leaves reached 190 um and 104 ps at SS (run R4). After the tree is built, a leaf whose pins span more than 50 um (half perimeter) is therefore cut in halves along its longer side until each part fits, and each part gets a copy of the leaf buffer on the same input net. A net that feeds leaf buffers and is itself driven by a buffer is cut the same way at 80 um. No level is added, so the tree stays balanced. Nets higher up are not cut, because a part's wire moves to the net above: cut everywhere, the mean latency rose by 79 ps, and the copies on a clock gate's output took it to 368 ps (run X7).
 

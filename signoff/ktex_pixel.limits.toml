@@ -26,3 +26,10 @@ top_layer = "M6"
 [power]
 corner = "SS"
 macro_mw.fakeram7_256x32 = 2.0
+
+# Outline at RTL freeze: 54% utilization of the routed partition (141.3 x 90.1 um die,
+# 12,730 um2), held to 53.5%..54.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 12615
+max = 12845

@@ -55,3 +55,10 @@ max = 0
 figure = "latency_difference_between_runs"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: the top on the 54% partition (358.8 x 227.4 um die, 81,600 um2),
+# held to the same band as the partition.
+[[goal]]
+figure = "die_area_um2"
+min = 80855
+max = 82360
