@@ -462,29 +462,29 @@ set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 # At the top the hold buffers load the scan enable tree too, so its case analysis is lifted for
-# the repair. In the partition each cell on a clock trunk keeps free sites on either side, room
-# for the routing blockage that frames it during the detailed route.
+# the repair.
 if {$level eq "ktex_top"} { unset_case_analysis [get_ports scan_en] }
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
 if {$level eq "ktex_top"} { set_case_analysis 0 [get_ports scan_en] }
-if {$level eq "ktex_pixel"} {
-    set trunk_cells {}
-    foreach net [clock_trunk_nets] {
-        foreach iterm [$net getITerms] { lappend trunk_cells [[$iterm getInst] getName] }
-    }
-    set_placement_padding -instances [get_cells [lsort -unique $trunk_cells]] -left $trunk_padding -right $trunk_padding
-}
-detailed_placement -max_displacement $legal_displacement
 
-# The top's west strip is full, so legalizing moves new buffers far enough to break transitions.
-# One more repair and legalization catch those.
-if {$level eq "ktex_top"} {
-    estimate_parasitics -placement
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
-    set_case_analysis 0 [get_ports scan_en]
+# TRUNK CELL CLEARANCE
+# A cell moved by the first legalization gets its clearance again in the second.
+set_placement_padding -instances [get_cells [lmap inst [trunk_cells] {$inst getName}]] -left $trunk_padding -right $trunk_padding
+set clearances {}
+foreach pass {1 2} {
+    foreach blockage $clearances { odb::dbBlockage_destroy $blockage }
+    set clearances [trunk_clearances $trunk_padding]
     detailed_placement -max_displacement $legal_displacement
 }
+puts "cts: [llength [trunk_cells]] trunk cells kept clear by [llength $clearances] blockages"
+
+# The clearances, and at the top the full west strip, move cells far enough to break
+# transitions. One more repair and legalization catch those.
+estimate_parasitics -placement
+if {$level eq "ktex_top"} { unset_case_analysis [get_ports scan_en] }
+repair_design -slew_margin 10 -cap_margin 10 {*}$repair_design_options
+if {$level eq "ktex_top"} { set_case_analysis 0 [get_ports scan_en] }
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 

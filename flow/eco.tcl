@@ -93,14 +93,12 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 # FILL
-# The partition's clock pin rows keep their placement blockage through routing, so the route
-# stage's fill leaves them empty and their n-wells reach no tap. The blockage is removed and every
-# row is filled again before the final database is written, which changes no wire.
+# The partition's clock pin rows and the rows beside trunk cells keep their placement blockage
+# through routing, so the route stage's fill leaves them empty and their n-wells reach no tap. The
+# blockage is removed and every row is filled again before the final database is written, which
+# changes no wire.
 proc final_fill {} {
-    global level
-    if {$level eq "ktex_pixel"} {
-        foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
-    }
+    foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
     remove_fillers
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
@@ -163,6 +161,10 @@ if {$needed} {
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     set_case_analysis 0 [get_ports scan_en]
 
+    # Trunk cells take their clearance before anything is locked.
+    set_placement_padding -instances [get_cells [lmap inst [trunk_cells] {$inst getName}]] -left $trunk_padding -right $trunk_padding
+    set clearances [trunk_clearances $trunk_padding]
+
     # Cells that kept their master and place are locked, so the legalizer moves only the new ones.
     set unchanged {}
     dict for {inst master} $masters {
@@ -183,6 +185,7 @@ if {$needed} {
         }
     }
     detailed_placement -max_displacement $legal_displacement
+    foreach blockage $clearances { odb::dbBlockage_destroy $blockage }
     foreach inst $moved { dpl::set_padding_inst $inst 0 0 }
     foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
@@ -211,9 +214,11 @@ if {$needed} {
     }
     puts "eco: round $round rerouting $touched nets"
     global_route -end_incremental
+    set held [hold_clock_trunks [clock_trunk_nets]]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
+    release_clock_trunks $held
     if {$failed} {
         set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]
         if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }

@@ -14,6 +14,81 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK TRUNKS
+# The trunk nets are routed first and alone. Below the trunk layers an obstruction covers the die
+# except the cells and clock pins on trunk nets, each grown by one spacing of the layer, so a trunk
+# leaves its layers only inside a cell that it connects to, and metal in the cell keeps its spacing
+# to the obstruction. With the lower layers open the router dropped beside the cells (run R9: 634
+# of 2,484 trunk segments outside them), and M4 frames moved the drop below the frame (run P4).
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set clock_trunks [clock_trunk_nets]
+set openings {}
+foreach net $clock_trunks {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [expr {[[$inst getMaster] getType] eq "BLOCK" ? [$iterm getBBox] : [$inst getBBox]}]
+        lappend openings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] { lappend openings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+    }
+}
+set openings [lsort -unique $openings]
+set other_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || $net in $clock_trunks} continue
+    $net setSpecial
+    lappend other_nets $net
+}
+global_route {*}$global_route_options
+
+set lowest_trunk [[$tech findLayer [lindex $::ktex_clock_trunk_layers 0]] getRoutingLevel]
+set die [$block getDieArea]
+set cover {}
+for {set routing_level 2} {$routing_level < $lowest_trunk} {incr routing_level} {
+    set layer [$tech findRoutingLayer $routing_level]
+    set margin [$layer getSpacing]
+    set pieces [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach opening $openings {
+        lassign $opening x0 y0 x1 y1
+        set hole [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        set remaining {}
+        foreach piece $pieces { lappend remaining {*}[subtract_box $piece $hole] }
+        set pieces $remaining
+    }
+    foreach piece $pieces {
+        set obstruction [odb::dbObstruction_create $block $layer {*}$piece]
+        $obstruction setEffectiveWidth [$layer getWidth]
+        lappend cover $obstruction
+    }
+}
+puts "route: [llength $clock_trunks] trunk nets alone, [llength $openings] openings in [llength $cover] obstructions"
+if {![info exists trunk_route_options]} { set trunk_route_options {} }
+file delete -force $reports/7_route_trunk_drc.rpt
+detailed_route -output_drc $reports/7_route_trunk_drc.rpt -verbose 1 {*}$trunk_route_options
+foreach obstruction $cover { odb::dbObstruction_destroy $obstruction }
+foreach net $other_nets { $net clearSpecial }
+
+# A trunk net that the pass left with a violation stays a regular net, so that the full route
+# can repair it, and only the clean ones are held.
+set trunk_markers 0
+set unclean {}
+if {[file exists $reports/7_route_trunk_drc.rpt]} {
+    set handle [open $reports/7_route_trunk_drc.rpt]
+    set text [read $handle]
+    close $handle
+    set trunk_markers [regexp -all -line {^\s*violation type} $text]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set unclean [string map {\\ {}} $name] 1 }
+}
+set clean_trunks {}
+foreach net $clock_trunks {
+    if {![dict exists $unclean [$net getName]]} { lappend clean_trunks $net }
+}
+puts "route: trunk pass left $trunk_markers violations on [dict size $unclean] nets, [llength $clean_trunks] trunk nets held"
+
 # GLOBAL ROUTE
 # Without -allow_congestion among the level's options the router stops here on any overflow.
 # The router writes the report only when it finds congestion, so an old one is removed first.
@@ -31,58 +106,13 @@ if {[file exists $reports/7_route_congestion.rpt]} {
     }
     close $handle
 }
-write_summary 7_global_route [list overflow $overflow]
-
-# CLOCK TRUNK FRAMES
-# The detailed router takes a trunk down from M5 wherever its wire ends, often just beside the
-# cell that it reaches, and finishes on M2-M4 outside that cell, even with no other net routed.
-# In the partition an M4 blockage frames every trunk cell for the detailed route, so M4 joins
-# the cell only from above it. A frame reaches 30 nm into a neighbouring trunk cell, so two of
-# them never join on M4. M3 still enters the cells from below the frame.
-set frames {}
-if {$level eq "ktex_pixel"} {
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set trunk_cells {}
-    foreach net [clock_trunk_nets] {
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            dict set trunk_cells [[$iterm getInst] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set reach 300
-    set inset 30
-    set holes {}
-    dict for {name box} $trunk_cells {
-        lassign $box x0 y0 x1 y1
-        lappend holes [list [expr {$x0 + $inset}] [expr {$y0 + $inset}] [expr {$x1 - $inset}] [expr {$y1 - $inset}]]
-    }
-    dict for {name box} $trunk_cells {
-        lassign $box x0 y0 x1 y1
-        set sides [list \
-            [list [expr {$x0 - $reach}] $y0 $x0 $y1] \
-            [list $x1 $y0 [expr {$x1 + $reach}] $y1] \
-            [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] $y0] \
-            [list [expr {$x0 - $reach}] $y1 [expr {$x1 + $reach}] [expr {$y1 + $reach}]]]
-        foreach side $sides {
-            set pieces [list $side]
-            foreach hole $holes {
-                set remaining {}
-                foreach piece $pieces { lappend remaining {*}[subtract_box $piece $hole] }
-                set pieces $remaining
-            }
-            foreach piece $pieces {
-                lappend frames [odb::dbObstruction_create $block [$tech findLayer M4] {*}$piece]
-            }
-        }
-    }
-    puts "route: [llength $frames] blockages frame [dict size $trunk_cells] trunk cells"
-}
+write_summary 7_global_route [list overflow $overflow trunk_drc_markers $trunk_markers trunk_nets_held [llength $clean_trunks]]
 
 # DETAILED ROUTE
 if {![info exists detailed_route_options]} { set detailed_route_options {} }
+set held [hold_clock_trunks $clean_trunks]
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$detailed_route_options
-foreach frame $frames { odb::dbObstruction_destroy $frame }
+release_clock_trunks $held
 set drc_markers 0
 if {[file exists $reports/7_route_drc.rpt]} {
     set handle [open $reports/7_route_drc.rpt]

@@ -97,3 +97,94 @@ proc subtract_box {box hole} {
     if {$hy1 < $y1} { lappend pieces [list $middle_x0 $hy1 $middle_x1 $y1] }
     return $pieces
 }
+
+# TRUNK CELLS
+# The route stage closes the layers below the trunk everywhere but over the cells on trunk nets.
+# Each of those cells keeps free sites on either side and free rows above and below, so that no
+# neighbour's pins lie under the edge of its opening and no two openings touch. Fixed cells, the
+# taps and the buffers in the clock pin rows, stay where they are.
+proc trunk_cells {} {
+    set cells {}
+    foreach net [clock_trunk_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "CORE"} { dict set cells [$inst getName] $inst }
+        }
+    }
+    return [dict values $cells]
+}
+
+proc trunk_clearances {padding} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set core [$block getCoreArea]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED NONE UNPLACED} || ![string match CORE* [[$inst getMaster] getType]]} continue
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set blockages {}
+    foreach inst [trunk_cells] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set x0 [expr {max([$core xMin], [$box xMin] - $padding * $site_width)}]
+        set x1 [expr {min([$core xMax], [$box xMax] + $padding * $site_width)}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set rows {}
+        if {[$box yMin] - $height >= [$core yMin]} { lappend rows [list $x0 [expr {[$box yMin] - $height}] $x1 [$box yMin]] }
+        if {[$box yMax] + $height <= [$core yMax]} { lappend rows [list $x0 [$box yMax] $x1 [expr {[$box yMax] + $height}]] }
+        foreach row $rows {
+            set pieces [list $row]
+            if {[dict exists $fixed [lindex $row 1]]} {
+                foreach hole [dict get $fixed [lindex $row 1]] {
+                    set remaining {}
+                    foreach piece $pieces { lappend remaining {*}[subtract_box $piece $hole] }
+                    set pieces $remaining
+                }
+            }
+            foreach piece $pieces { lappend blockages [odb::dbBlockage_create $block {*}$piece] }
+        }
+    }
+    return $blockages
+}
+
+# HELD CLOCK TRUNKS
+# The detailed router rips up and reroutes any regular net near a violation, the trunks too, so
+# routed trunks are copied into special wiring and turned special while other nets are routed.
+# Their guides go as well, since the router stops on a special net's guide (DRT-0218).
+proc hold_clock_trunks {nets} {
+    set held {}
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set special [odb::dbSWire_create $net ROUTED]
+        set walker [odb::dbWirePathItr]
+        $walker begin $wire
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    lassign [$shape getViaXY] x y
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    odb::dbSBox_create $special $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                }
+            }
+        }
+        $net clearGuides
+        $net setSpecial
+        lappend held $net
+    }
+    return $held
+}
+
+proc release_clock_trunks {nets} {
+    foreach net $nets {
+        foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+        $net clearSpecial
+    }
+}

@@ -31,7 +31,7 @@ set hold_buffer_percent 20
 # ROUTING
 set routing_adjustments {M2-M6 0.25}
 set global_route_options {}
-set trunk_padding 6 ;# free sites beside each clock trunk cell, room for its routing frame
+set trunk_padding 6 ;# free sites beside each clock trunk cell
 
 # ECO
 set eco_rounds 1
