@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/$level/6_cts.odb
+read_db $build/$level/7_trunks.odb
 set ::clock_tree_built 1
 read_constraints
 source flow/summary.tcl
@@ -14,70 +14,15 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# CLOCK TRUNKS
-# The trunk nets are routed first and alone. Below the trunk layers an obstruction covers the die
-# except the cells and clock pins on trunk nets, each grown by one spacing of the layer, so a trunk
-# leaves its layers only inside a cell that it connects to, and metal in the cell keeps its spacing
-# to the obstruction. With the lower layers open the router dropped beside the cells (run R9: 634
-# of 2,484 trunk segments outside them), and M4 frames moved the drop below the frame (run P4).
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+# HELD TRUNKS
+# The trunks come routed from their own pass (flow/trunks.tcl). A trunk net that the pass left
+# with a violation stays a regular net, so that the full route can repair it, and only the clean
+# ones are held.
 set clock_trunks [clock_trunk_nets]
-set openings {}
-foreach net $clock_trunks {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set box [expr {[[$inst getMaster] getType] eq "BLOCK" ? [$iterm getBBox] : [$inst getBBox]}]
-        lappend openings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            foreach box [$pin getBoxes] { lappend openings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-        }
-    }
-}
-set openings [lsort -unique $openings]
-set other_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || $net in $clock_trunks} continue
-    $net setSpecial
-    lappend other_nets $net
-}
-global_route {*}$global_route_options
-
-set lowest_trunk [[$tech findLayer [lindex $::ktex_clock_trunk_layers 0]] getRoutingLevel]
-set die [$block getDieArea]
-set cover {}
-for {set routing_level 2} {$routing_level < $lowest_trunk} {incr routing_level} {
-    set layer [$tech findRoutingLayer $routing_level]
-    set margin [$layer getSpacing]
-    set pieces [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
-    foreach opening $openings {
-        lassign $opening x0 y0 x1 y1
-        set hole [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        set remaining {}
-        foreach piece $pieces { lappend remaining {*}[subtract_box $piece $hole] }
-        set pieces $remaining
-    }
-    foreach piece $pieces {
-        set obstruction [odb::dbObstruction_create $block $layer {*}$piece]
-        $obstruction setEffectiveWidth [$layer getWidth]
-        lappend cover $obstruction
-    }
-}
-puts "route: [llength $clock_trunks] trunk nets alone, [llength $openings] openings in [llength $cover] obstructions"
-if {![info exists trunk_route_options]} { set trunk_route_options {} }
-file delete -force $reports/7_route_trunk_drc.rpt
-detailed_route -output_drc $reports/7_route_trunk_drc.rpt -verbose 1 {*}$trunk_route_options
-foreach obstruction $cover { odb::dbObstruction_destroy $obstruction }
-foreach net $other_nets { $net clearSpecial }
-
-# A trunk net that the pass left with a violation stays a regular net, so that the full route
-# can repair it, and only the clean ones are held.
 set trunk_markers 0
 set unclean {}
-if {[file exists $reports/7_route_trunk_drc.rpt]} {
-    set handle [open $reports/7_route_trunk_drc.rpt]
+if {[file exists $reports/7_trunks_drc.rpt]} {
+    set handle [open $reports/7_trunks_drc.rpt]
     set text [read $handle]
     close $handle
     set trunk_markers [regexp -all -line {^\s*violation type} $text]
