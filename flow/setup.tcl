@@ -152,7 +152,9 @@ proc trunk_clearances {padding} {
 # HELD CLOCK TRUNKS
 # The detailed router rips up and reroutes any regular net near a violation, the trunks too, so
 # routed trunks are copied into special wiring and turned special while other nets are routed.
-# Their guides go as well, since the router stops on a special net's guide (DRT-0218).
+# Their guides go as well, since the router stops on a special net's guide (DRT-0218), and so do
+# their pins' stored access points, or the router crashes where it writes its own (SIGSEGV in
+# dbITerm::setAccessPoint).
 proc hold_clock_trunks {nets} {
     set held {}
     set path [odb::dbWirePath]
@@ -176,6 +178,7 @@ proc hold_clock_trunks {nets} {
             }
         }
         $net clearGuides
+        foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
         $net setSpecial
         lappend held $net
     }
