@@ -152,6 +152,7 @@ proc trunk_clearances {padding} {
 # HELD CLOCK TRUNKS
 # The detailed router rips up and reroutes any regular net near a violation, the trunks too, so
 # routed trunks are copied into special wiring and turned special while other nets are routed.
+# The router drops a special net's own wire, so the wire is detached and attached again after.
 # Their guides go as well, since the router stops on a special net's guide (DRT-0218), and so do
 # their pins' stored access points, or the router crashes where it writes its own (SIGSEGV in
 # dbITerm::setAccessPoint).
@@ -177,17 +178,21 @@ proc hold_clock_trunks {nets} {
                 }
             }
         }
+        $wire detach
         $net clearGuides
         foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
         $net setSpecial
-        lappend held $net
+        lappend held [list $net $wire]
     }
     return $held
 }
 
-proc release_clock_trunks {nets} {
-    foreach net $nets {
+proc release_clock_trunks {held} {
+    foreach pair $held {
+        lassign $pair net wire
         foreach special [$net getSWires] { odb::dbSWire_destroy $special }
         $net clearSpecial
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        $wire attach $net
     }
 }
