@@ -469,14 +469,18 @@ if {$level eq "ktex_top"} { set_case_analysis 0 [get_ports scan_en] }
 
 # TRUNK CELL CLEARANCE
 # A cell moved by the first legalization gets its clearance again in the second.
-set_placement_padding -instances [get_cells [lmap inst [trunk_cells] {$inst getName}]] -left $trunk_padding -right $trunk_padding
-set clearances {}
-foreach pass {1 2} {
-    foreach blockage $clearances { odb::dbBlockage_destroy $blockage }
-    set clearances [trunk_clearances $trunk_padding]
+if {$trunk_first} {
+    set_placement_padding -instances [get_cells [lmap inst [trunk_cells] {$inst getName}]] -left $trunk_padding -right $trunk_padding
+    set clearances {}
+    foreach pass {1 2} {
+        foreach blockage $clearances { odb::dbBlockage_destroy $blockage }
+        set clearances [trunk_clearances $trunk_padding]
+        detailed_placement -max_displacement $legal_displacement
+    }
+    puts "cts: [llength [trunk_cells]] trunk cells kept clear by [llength $clearances] blockages"
+} else {
     detailed_placement -max_displacement $legal_displacement
 }
-puts "cts: [llength [trunk_cells]] trunk cells kept clear by [llength $clearances] blockages"
 
 # The clearances, and at the top the full west strip, move cells far enough to break
 # transitions. One more repair and legalization catch those.

@@ -162,8 +162,11 @@ if {$needed} {
     set_case_analysis 0 [get_ports scan_en]
 
     # Trunk cells take their clearance before anything is locked.
-    set_placement_padding -instances [get_cells [lmap inst [trunk_cells] {$inst getName}]] -left $trunk_padding -right $trunk_padding
-    set clearances [trunk_clearances $trunk_padding]
+    set clearances {}
+    if {$trunk_first} {
+        set_placement_padding -instances [get_cells [lmap inst [trunk_cells] {$inst getName}]] -left $trunk_padding -right $trunk_padding
+        set clearances [trunk_clearances $trunk_padding]
+    }
 
     # Cells that kept their master and place are locked, so the legalizer moves only the new ones.
     set unchanged {}
@@ -214,7 +217,7 @@ if {$needed} {
     }
     puts "eco: round $round rerouting $touched nets"
     global_route -end_incremental
-    set held [hold_clock_trunks [clock_trunk_nets]]
+    set held [hold_clock_trunks [expr {$trunk_first ? [clock_trunk_nets] : {}}]]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]

@@ -99,7 +99,10 @@ $(KTEX_BUILD)/$(1)/6_cts.odb: $(KTEX_BUILD)/$(1)/5_place.odb $(KTEX_ROOT)/flow/c
 $(KTEX_BUILD)/$(1)/7_trunks.odb: $(KTEX_BUILD)/$(1)/6_cts.odb $(KTEX_ROOT)/flow/trunks.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),7_trunks,flow/trunks.tcl,KTEX_CORNER="SS FF")
 
-$(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/7_trunks.odb $(KTEX_ROOT)/flow/route.tcl \
+$(KTEX_BUILD)/$(1)/7_strays.odb: $(KTEX_BUILD)/$(1)/7_trunks.odb
+	$$(call ktex_stage,$(1),7_strays,flow/trunks.tcl,KTEX_CORNER="SS FF" KTEX_TRUNK_PASS=strays)
+
+$(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/7_strays.odb $(KTEX_ROOT)/flow/route.tcl \
 		$(KTEX_ROOT)/flow/clock_layers.tcl $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),7_route,flow/route.tcl,KTEX_CORNER="SS FF")
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/$level/7_trunks.odb
+read_db $build/$level/7_strays.odb
 set ::clock_tree_built 1
 read_constraints
 source flow/summary.tcl
@@ -21,16 +21,17 @@ foreach {layer adjustment} $routing_adjustments {
 set clock_trunks [clock_trunk_nets]
 set trunk_markers 0
 set unclean {}
-if {[file exists $reports/7_trunks_drc.rpt]} {
-    set handle [open $reports/7_trunks_drc.rpt]
+foreach report {7_trunks_drc.rpt 7_strays_drc.rpt} {
+    if {![file exists $reports/$report]} continue
+    set handle [open $reports/$report]
     set text [read $handle]
     close $handle
-    set trunk_markers [regexp -all -line {^\s*violation type} $text]
+    incr trunk_markers [regexp -all -line {^\s*violation type} $text]
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set unclean [string map {\\ {}} $name] 1 }
 }
 set clean_trunks {}
 foreach net $clock_trunks {
-    if {![dict exists $unclean [$net getName]]} { lappend clean_trunks $net }
+    if {$trunk_first && ![dict exists $unclean [$net getName]]} { lappend clean_trunks $net }
 }
 puts "route: trunk pass left $trunk_markers violations on [dict size $unclean] nets, [llength $clean_trunks] trunk nets held"
 

@@ -99,10 +99,10 @@ proc subtract_box {box hole} {
 }
 
 # TRUNK CELLS
-# The route stage closes the layers below the trunk everywhere but over the cells on trunk nets.
+# The trunk stage closes the layers below the trunk everywhere but over the cells on trunk nets.
 # Each of those cells keeps free sites on either side and free rows above and below, so that no
-# neighbour's pins lie under the edge of its opening and no two openings touch. Fixed cells, the
-# taps and the buffers in the clock pin rows, stay where they are.
+# neighbour's pins lie under the edge of its opening. Fixed cells, the taps and the buffers in the
+# clock pin rows, stay where they are.
 proc trunk_cells {} {
     set cells {}
     foreach net [clock_trunk_nets] {

@@ -31,6 +31,7 @@ set hold_buffer_percent 20
 # ROUTING
 set routing_adjustments {M2-M6 0.25}
 set global_route_options {}
+set trunk_first 1 ;# trunks routed alone before the other nets (flow/trunks.tcl)
 set trunk_padding 6 ;# free sites beside each clock trunk cell
 
 # ECO

@@ -51,15 +51,14 @@ set hold_buffer_percent 40
 set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
-set trunk_padding 6 ;# free sites beside each clock trunk cell
+# The top's trunk pass left 256 violations on 56 nets after five passes, mostly M5 line ends
+# below an M6 trunk, and the full route then stopped on DRT-0206 (trial X18), so the top routes
+# its trunks with the other nets.
+set trunk_first 0
 set routing_adjustments {M2-M5 0.20 M6-M7 0.10}
 # A release run goes on to the detailed route even with overflow, so that every check is judged.
 set global_route_options {-allow_congestion}
 set detailed_route_options {-droute_end_iter 20}
-# The trunk pass takes about 8 minutes an iteration over the whole die and converged slowly in
-# trial X18 (634, 351, 325 and 264 violations), so it stops after five, and the full route repairs
-# the nets that it left.
-set trunk_route_options {-droute_end_iter 4}
 
 # ECO
 # Up to three rounds. The first leaves a few nets over the slew limit after its late swap (3 in
