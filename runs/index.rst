@@ -556,3 +556,36 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,613 (5.5% SLVT)
      - ``x17_top_long_roots.rst``
+   * - X18
+     - ktex_pixel
+     - 94d8ff5 to 09b60fb, on the clock tree stage of the release attempt at a303014, seven threads a stage
+     - clock trunks routed first in two passes: ``clock_routing`` passes on the trunk stage's database (0 of 2,869 segments outside their cells); full route converged on the held trunks
+     - +16.3 (tree stage)
+     - 0
+     - +7.7 (tree stage)
+     - none
+     - not run
+     - 31,695 (2.0% SLVT)
+     - ``x18_clock_trunks_first.rst``
+   * - X18 (top)
+     - ktex_top
+     - 94d8ff5 to b1499b9, on X17's placed top, six to seven threads a stage
+     - trunk pass: 256 violations on 56 nets after five passes; full route stopped on DRT-0206; the top keeps its trunk routing
+     -
+     -
+     -
+     - none
+     - not run
+     -
+     - ``x18_clock_trunks_first.rst``
+   * - X19
+     - ktex_pixel
+     - 94d8ff5 with ``clock_macro_cluster_size`` 13 (16 stopped the tree builder), one thread
+     - clock tree stage: latest register 265.0 ps against 253.2 ps, skew 33.9 ps against 22.2 ps; not kept
+     - +18.6
+     - 0
+     - +8.2
+     - not run
+     - not run
+     - 31,682 (2.0% SLVT)
+     - ``x19_pixel_macro_cluster.rst``
