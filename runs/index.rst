@@ -559,7 +559,7 @@ One row per run that decided something. Slack is setup at SS with the automotive
    * - X18
      - ktex_pixel
      - 94d8ff5 to 09b60fb, on the clock tree stage of the release attempt at a303014, seven threads a stage
-     - clock trunks routed first in two passes: ``clock_routing`` passes on the trunk stage's database (0 of 2,869 segments outside their cells); full route converged on the held trunks
+     - clock trunks routed first in two passes: ``clock_routing`` passes on the trunk stage's database (0 of 2,869 segments outside their cells); full route converged on the held trunks; the release attempt at 09b60fb kept 0 of 2,869 to the final database but failed sign-off's routing check (8 M4 corner-spacing violations)
      - +16.3 (tree stage)
      - 0
      - +7.7 (tree stage)

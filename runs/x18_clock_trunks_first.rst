@@ -81,6 +81,22 @@ The check's summary lines on that database::
 
 With the clearances, the partition's clock tree stage read setup +16.3 ps and hold +7.7 ps against +17.0 and +7.1 ps in R9, and left 8 data pins over the slew limit, which the stage now repairs after the clearances. The full route on the held trunks converged (4,835, 530, 363, 6, 1, 1, 0 violations). An earlier state of the flow took the partition from the trunk pass through the ECO stage with the trunks unchanged, at setup +16.4 ps and hold +0.4 ps in the flow's own extraction against R9's +22.3 and +5.9 ps, with no ECO round needed. The partition's hold margin is therefore smaller than in R9, and the next release run has to show whether the top's flat hold still holds.
 
+Release attempt at 09b60fb
+--------------------------
+
+``make -j2 signoff`` in a clean clone of 09b60fb took the partition through its trunk stage, route and ECO rounds to sign-off. The clock-routing report on its final database::
+
+   clock_routing: ktex_pixel: trunk on M5-M6, 59 trunk nets, 2869 segments, 1784 of them pin access, 0 exceptions
+   clock_routing: ktex_pixel: PASS
+
+Sign-off failed one check, at setup +16.5 ps and hold +0.1 ps in the flow's extraction (R9: +22.3 and +5.9 ps)::
+
+   FAIL  routing      4 of 5 items passed
+           fail rules/Corner_Spacing/M4: 8 in build/signoff/ktex_pixel/routing/violations.txt
+   SIGNOFF FAIL ktex_pixel (not signed off): 27 passed; failed: routing
+
+All eight are M4 corner spacing between a trunk net and another net, such as ``_00181_`` and ``clknet_1_0__leaf_product_clk`` at (76.687, 26.004) um. The router reported no violation, because it routed the other nets against the trunks' special wiring and does not check corner spacing to special wiring. Holding the trunks that way is therefore not clean, and the next step routes the other nets with the trunks as regular, already routed nets.
+
 Top
 ---
 

@@ -4,7 +4,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: signed off at both levels in release run R9; own checks open.** Release run R9 (`make -j2 signoff` from a clean clone of 84545bb, untouched to its end, runs/r9_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and for the top `ktex_top`, in both modes. Of the project's own checks, scan shift through all 20 chains, the reset check, flat timing across the hierarchy (setup at SS and hold at FF, both modes), the layout targets and the IR sum pass; 19 pins of the top's clock tree exceed 60 ps at SS, the top's skew and insertion delay miss their targets, and the clock-routing reports of both levels fail. Since R9 the top's clock tree cuts its three long roots and drives them harder (fc067a4, doc/plan.rst, "Clocks"): trial X17 ran that tree on R8's placed top and partition to sign-off, with no tree pin over 60 ps at any corner (worst 50.3 ps at SS), setup +35.7 ps and hold +4.5 ps, and every sign-off check passed but `record`, which its improved setup slack moved out of tolerance and which now holds X17's figures (runs/x17_top_long_roots.rst); a release run of that commit has not been made. Since 09b60fb the partition routes its clock trunks first, in a stage of their own, with the layers below the trunk closed outside the trunk's own cells (doc/plan.rst, "Clocks"); trial X18 reads 0 of 2,869 trunk segments outside their cells on that stage's database, against R9's 634 (runs/x18_clock_trunks_first.rst). The top keeps its trunk routing, because the same pass did not converge there. No release run of those commits has been made either, so the signed-off state is R9 at 84545bb. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
+**Status: signed off at both levels in release run R9; own checks open.** Release run R9 (`make -j2 signoff` from a clean clone of 84545bb, untouched to its end, runs/r9_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and for the top `ktex_top`, in both modes. Of the project's own checks, scan shift through all 20 chains, the reset check, flat timing across the hierarchy (setup at SS and hold at FF, both modes), the layout targets and the IR sum pass; 19 pins of the top's clock tree exceed 60 ps at SS, the top's skew and insertion delay miss their targets, and the clock-routing reports of both levels fail. Since R9 the top's clock tree cuts its three long roots and drives them harder (fc067a4, doc/plan.rst, "Clocks"): trial X17 ran that tree on R8's placed top and partition to sign-off, with no tree pin over 60 ps at any corner (worst 50.3 ps at SS), setup +35.7 ps and hold +4.5 ps, and every sign-off check passed but `record`, which its improved setup slack moved out of tolerance and which now holds X17's figures (runs/x17_top_long_roots.rst); a release run of that commit has not been made. Since 09b60fb the partition routes its clock trunks first, in a stage of their own, with the layers below the trunk closed outside the trunk's own cells (doc/plan.rst, "Clocks"); a release attempt at 09b60fb read 0 of 2,869 trunk segments outside their cells on the partition's final database, against R9's 634, but its sign-off failed the routing check on 8 M4 corner-spacing violations between the held trunks and other nets (runs/x18_clock_trunks_first.rst). The top keeps its trunk routing, because the same pass did not converge there. The signed-off state is therefore R9 at 84545bb, and the flow at later commits does not yet sign off the partition. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 | clock skew among the balanced sinks of a level | 30 ps | 26.7 ps flat | 50.2 ps flat | R9, own check of 016066d |
 | store macros' designed clock lead | 60 ps within 6 ps | | 32.3 to 35.5 ps flat | R9, own check of 016066d |
 | insertion delay, top port to any register | 350 ps | 258.1 ps flat inside the partition | 416.1 ps flat (158.0 ps at the top) | R9, own check; X19 |
-| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments (X18: 0 of 2,869 on the trunk stage) | 1,415 of 4,010 segments | R9, X18, own check |
+| clock trunks on M5-M6 / M6-M7 | no exception | 634 of 2,484 segments (09b60fb: 0 of 2,869, sign-off routing fails) | 1,415 of 4,010 segments | R9, X18, own check |
 | cells | 40,000 / 24,000 | 31,696 routed, 28,230 synthesized | 14,456 routed, 6,659 synthesized | R9 |
 | SLVT share | <= 28% | 2.0% | 5.4% | R9, own check |
 | partition utilization | 54% | 53.6% | | R9, own check |
