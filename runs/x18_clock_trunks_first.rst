@@ -95,7 +95,7 @@ Sign-off failed one check, at setup +16.5 ps and hold +0.1 ps in the flow's extr
            fail rules/Corner_Spacing/M4: 8 in build/signoff/ktex_pixel/routing/violations.txt
    SIGNOFF FAIL ktex_pixel (not signed off): 27 passed; failed: routing
 
-All eight are M4 corner spacing between a trunk net and another net, such as ``_00181_`` and ``clknet_1_0__leaf_product_clk`` at (76.687, 26.004) um. The router reported no violation, because it routed the other nets against the trunks' special wiring and does not check corner spacing to special wiring. Holding the trunks that way is therefore not clean, and the next step routes the other nets with the trunks as regular, already routed nets.
+All eight are M4 corner spacing between a trunk net and another net, such as ``_00181_`` and ``clknet_1_0__leaf_product_clk`` at (76.687, 26.004) um. The router reported no violation, because it routed the other nets against the trunks' special wiring and does not check corner spacing to special wiring. Holding the trunks that way is therefore not clean. Routed instead with the trunks as regular, already routed nets, on the same trunk database, the full route fell only slowly (5,070, 487, 331, 79, 72, 72 and 67 violations) and was stopped after seven passes, so neither way is settled yet.
 
 Top
 ---
