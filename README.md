@@ -15,7 +15,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 | hold slack at FF, sign-off extraction | >= 0 | +5.9 ps | +0.25 ps | R9 |
 | setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
 | max transition, data | 90 ps | no pin over | no pin over | R9 |
-| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps at SS | 75.8 ps, 19 pins over at SS (9 at TT, 6 at FF); sign-off's clock check passes (X17: 50.3 ps, none over) | R9, X17, own check |
+| clock transition at every tree pin, all corners and modes | 60 ps | 55.6 ps at SS | 75.8 ps, 19 pins over at SS (9 at TT, 6 at FF); sign-off's clock check passes (X17: 50.3 ps, none over; 09b60fb after route: 50.4 ps, none over) | R9, X17, own check |
 | clock skew among the balanced sinks of a level | 30 ps | 26.7 ps flat | 50.2 ps flat | R9, own check of 016066d |
 | store macros' designed clock lead | 60 ps within 6 ps | | 32.3 to 35.5 ps flat | R9, own check of 016066d |
 | insertion delay, top port to any register | 350 ps | 258.1 ps flat inside the partition | 416.1 ps flat (158.0 ps at the top) | R9, own check; X19 |
