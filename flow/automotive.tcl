@@ -134,6 +134,17 @@ foreach path [glob -nocomplain $platform/*.tcl $platform/*.sdc $platform/openRoa
     }
 }
 
+# AUTOMOTIVE SET
+# Aging slows cells only, so it widens the late sides of cells and macros and no early side.
+# A macro with a typical-only Liberty carries twice the cell OCV.
+set ocv 0.05
+set macro_ocv 0.10
+set aging 0.04
+set derate_set [dict create \
+    -cell_derate  [list [expr {1 - $ocv}] [expr {(1 + $ocv) * (1 + $aging)}]] \
+    -net_derate   [list [expr {1 - $ocv}] [expr {1 + $ocv}]] \
+    -macro_derate [list [expr {1 - $macro_ocv}] [expr {(1 + $macro_ocv) * (1 + $aging)}]]]
+
 # ONLY TIGHTEN
 foreach name {-data_transition -clock_transition} {
     if {![string is double -strict $option($name)] || $option($name) <= 0} { fail "$name must be a positive number of ps" }
@@ -148,6 +159,14 @@ if {$option(-clock_transition) > $option(-data_transition)} {
 foreach name {-cell_derate -net_derate -macro_derate} {
     lassign $option($name) early late
     if {![string is double -strict $early] || ![string is double -strict $late]} { fail "$name needs {EARLY LATE}" }
+    lassign [dict get $derate_set $name] set_early set_late
+    set stated [format {%g %g} $set_early $set_late]
+    if {$early < $set_early - 1e-9 || $late > $set_late + 1e-9} {
+        fail "$name {$early $late} is wider than the OCV-plus-aging set {$stated}"
+    }
+    if {$early > $set_early + 1e-9 || $late < $set_late - 1e-9} {
+        fail "$name {$early $late} is narrower than the OCV-plus-aging set {$stated}"
+    }
     if {$late < [dict get $kit_derate late] || $early > [dict get $kit_derate early]} {
         fail "$name {$early $late} is looser than the kit's derate {[dict get $kit_derate early] [dict get $kit_derate late]}"
     }
