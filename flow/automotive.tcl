@@ -57,7 +57,7 @@ close $handle
 set routing_layers {}
 foreach {-> name body} [regexp -all -inline -line {^LAYER\s+(\S+)\s*\n((?:(?!^END).*\n)*)} $lef] {
     if {[regexp {TYPE\s+ROUTING} $body]} {
-        regexp {DIRECTION\s+(\S+)} $body -> direction
+        if {![regexp {DIRECTION\s+(\S+)} $body -> direction]} { fail "routing layer $name has no DIRECTION in the technology LEF" }
         lappend routing_layers $name
         set layer_direction($name) $direction
     }
@@ -73,23 +73,27 @@ proc liberty_transitions {path} {
     if {[string match *.gz $path]} { zlib push gunzip $handle }
     set text [read $handle]
     close $handle
-    set scale 1000.0
-    if {[regexp {time_unit\s*:\s*"?1\s*(ps|ns)"?} $text -> unit] && $unit eq "ps"} { set scale 1.0 }
+    if {![regexp {time_unit\s*:\s*"?1\s*(ps|ns)"?} $text -> unit]} { fail "no time_unit of 1ps or 1ns in $path" }
+    set scale [dict get {ps 1.0 ns 1000.0} $unit]
     set values {}
     foreach {-> value} [regexp -all -inline {max_transition\s*:\s*([0-9.eE+-]+)} $text] {
         lappend values [expr {$value * $scale}]
     }
+    if {![llength $values]} { fail "no max_transition in $path" }
     return $values
 }
 
 set liberty_files {}
 foreach vt $option(-vt) {
-    lappend liberty_files {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_*_nldm_2*.lib*]
+    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_*_nldm_2*.lib*]
+    if {![llength $found]} { fail "no $vt Liberty files under $platform/lib/NLDM" }
+    lappend liberty_files {*}$found
 }
 foreach macro $macros {
-    lappend liberty_files {*}[glob -nocomplain $platform/lib/NLDM/$macro.lib]
+    set path $platform/lib/NLDM/$macro.lib
+    if {![file exists $path]} { fail "macro $macro has no Liberty at $path" }
+    lappend liberty_files $path
 }
-if {[llength $liberty_files] == 0} { fail "no Liberty files found under $platform/lib/NLDM" }
 
 set kit_transition ""
 set kit_transition_file ""
@@ -105,12 +109,11 @@ foreach path $liberty_files {
 # MACRO MODELS
 # A macro whose Liberty has only a typical operating condition gets the wider derate.
 foreach macro $macros {
-    set path $platform/lib/NLDM/$macro.lib
-    if {![file exists $path]} { fail "macro $macro has no Liberty at $path" }
-    set handle [open $path]
+    set handle [open $platform/lib/NLDM/$macro.lib]
     set text [read $handle]
     close $handle
     set conditions [regexp -all -inline {operating_conditions\s*\(\s*"?([^)"]+)"?\s*\)} $text]
+    if {![llength $conditions]} { fail "$macro Liberty names no operating condition" }
     foreach {-> condition} $conditions {
         if {![string match -nocase tt* $condition]} {
             fail "$macro has operating condition $condition, so it is not typical-only"
@@ -127,10 +130,10 @@ foreach path [glob -nocomplain $platform/*.tcl $platform/*.sdc $platform/openRoa
     close $handle
     foreach {-> words} [regexp -all -inline -line {^\s*set_timing_derate\s+(.*)$} $text] {
         set value [lindex $words end]
-        if {[string is double -strict $value]} {
-            if {"-early" in $words && $value < [dict get $kit_derate early]} { dict set kit_derate early $value }
-            if {"-late" in $words && $value > [dict get $kit_derate late]} { dict set kit_derate late $value }
-        }
+        if {![string is double -strict $value]} { fail "cannot read the derate in [file tail $path]: set_timing_derate $words" }
+        set both [expr {"-early" ni $words && "-late" ni $words}]
+        if {($both || "-early" in $words) && $value < [dict get $kit_derate early]} { dict set kit_derate early $value }
+        if {($both || "-late" in $words) && $value > [dict get $kit_derate late]} { dict set kit_derate late $value }
     }
 }
 
