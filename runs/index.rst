@@ -589,3 +589,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - 31,682 (2.0% SLVT)
      - ``x19_pixel_macro_cluster.rst``
+   * - A1
+     - ktex_pixel, ktex_top
+     - 94f21d1
+     - automotive set-up generator only, by hand outside CI, default output of both levels byte-identical to c35132f and every loosening option refused
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``a1_automotive_refusals.rst``
