@@ -2,12 +2,13 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS := 4
 OUT := build/signoff
 
-.PHONY: all model bench mutants early ci signoff views clean $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
+.PHONY: all model bench mutants early ci signoff views handoff clean $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
 
 all: place-pixel place-top
 
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # REFERENCE MODEL
 model:
@@ -40,11 +41,12 @@ $(OUT)/ktex_pixel.status: final-pixel views-pixel
 	$(SIGNOFF) run signoff/ktex_pixel.toml -j $(SIGNOFF_THREADS) > $(OUT)/ktex_pixel.log 2>&1; \
 	  cat $(OUT)/ktex_pixel.log; tail -n 1 $(OUT)/ktex_pixel.log > $@
 
-$(OUT)/ktex_top.status: final-top views-top $(OUT)/ktex_pixel.status
+$(OUT)/ktex_top.status: final-top $(OUT)/ktex_pixel.status
 	$(SIGNOFF) run signoff/ktex_top.toml -j $(SIGNOFF_THREADS) > $(OUT)/ktex_top.log 2>&1; \
 	  cat $(OUT)/ktex_top.log; tail -n 1 $(OUT)/ktex_top.log > $@
 
-signoff: $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
+# The top's own views serve only the hand-off, so its sign-off run does not wait for them.
+signoff: $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status views-top
 	status=0; \
 	for level in ktex_pixel ktex_top; do \
 	  if ! grep -q '^SIGNOFF PASS' $(OUT)/$$level.status; then echo "signoff: $$level not signed off: $$(cat $(OUT)/$$level.status)"; status=1; fi; \
@@ -52,7 +54,7 @@ signoff: $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-views: views-pixel views-top
+views: handoff
 
 clean:
 	rm -rf build/flow build/signoff build/automotive

@@ -1,37 +1,43 @@
 source flow/setup.tcl
 
-# The routed partition gives the hand-off views; CI takes early views from the placed one.
+# The routed level gives the hand-off views; CI takes early views from the placed partition.
 set stage [expr {[info exists ::env(KTEX_ABSTRACT_STAGE)] ? $::env(KTEX_ABSTRACT_STAGE) : "8_final"}]
-set views [expr {[info exists ::env(KTEX_ABSTRACT_DIR)] ? $::env(KTEX_ABSTRACT_DIR) : "$build/ktex_pixel"}]
+set views [expr {[info exists ::env(KTEX_ABSTRACT_DIR)] ? $::env(KTEX_ABSTRACT_DIR) : "$build/$level"}]
 file mkdir $views
-read_db $build/ktex_pixel/$stage.odb
+read_db $build/$level/$stage.odb
 
 # The views leave out the port drivers, because write_timing_model counts the clock driver into every arc.
+# The top's constraints set their drivers without the partition's guard, so set_driving_cell is
+# turned into a no-op while they are read.
 set ::ktex_abstract 1
 set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
 read_constraints
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
 if {$stage eq "8_final"} {
-    read_spef $build/ktex_pixel/8_final.spef
+    read_spef $build/$level/8_final.spef
 } else {
     estimate_parasitics -placement
 }
 
 set view [dict get {SS slow TT typ FF fast} $corner]
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/ktex_pixel.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
-write_timing_model -library_name ktex_pixel_$view -cell_name ktex_pixel $views/ktex_pixel_$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
 
 # CHECK ARCS
-# write_timing_model gives every arc at nominal delay. The top derates the view's delay arcs like
-# any other cell's, but not its setup and hold values, which contain the partition's own clock
-# tree, so the model's hold values came out 13 to 17 ps short at FF and 21 to 26 ps at SS. Each
-# input's setup and hold are measured here with the derates, from an input delay of zero and
-# without uncertainty, and written over the model's values.
+# write_timing_model gives every arc at nominal delay. The level above derates the view's delay
+# arcs like any other cell's, but not its setup and hold values, which contain the level's own
+# clock tree, so the partition model's hold values came out 13 to 17 ps short at FF and 21 to 26 ps
+# at SS. Each input's setup and hold are measured here with the derates, from an input delay of
+# zero and without uncertainty, and written over the model's values.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set period [get_property [lindex [all_clocks] 0] period]
-set handle [open $views/ktex_pixel_$view.lib]
+set handle [open $views/${level}_$view.lib]
 set text [read $handle]
 close $handle
 
@@ -68,7 +74,7 @@ foreach {match name} [regexp -all -inline {pin\("([^"]+)"\) \{\s+direction : inp
     }
 }
 if {$corrected == 0} { error "abstract: no setup or hold arc found in the view" }
-set handle [open $views/ktex_pixel_$view.lib w]
+set handle [open $views/${level}_$view.lib w]
 puts -nonewline $handle $text
 close $handle
 puts "abstract: $corrected setup and hold arcs measured with derates"

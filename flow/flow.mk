@@ -134,14 +134,8 @@ $(KTEX_ROOT)/doc/img/$(1)_routed.png: $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_ROOT
 	$$(call ktex_stage,$(1),image_routed,flow/image.tcl,QT_QPA_PLATFORM=offscreen KTEX_IMAGE=routed KTEX_IMAGE_SCALE=$$($(1)_IMAGE_SCALE))
 
 # HAND-OFF
-$(KTEX_ROOT)/build/handoff/$(1)/$(1).gds: $(KTEX_BUILD)/$(1)/8_final.gds $(KTEX_BUILD)/$(1)/8_final.v \
-		$(KTEX_BUILD)/$(1)/8_final.spef $$($(1)_VIEWS) $$($(1)_COMMON)
-	mkdir -p $$(dir $$@)
-	cp $(KTEX_BUILD)/$(1)/8_final.v $$(dir $$@)$(1).v
-	cp $(KTEX_BUILD)/$(1)/8_final.spef $$(dir $$@)$(1).spef
-	cp $(KTEX_ROOT)/constraints/$(1).func.sdc $(KTEX_ROOT)/constraints/$(1).shift.sdc \
-	  $(KTEX_ROOT)/build/automotive/$(1).tcl $$($(1)_VIEWS) $$(dir $$@)
-	cp $(KTEX_BUILD)/$(1)/8_final.gds $$@
+# The level's own abstract and timing views, one Liberty file for each corner.
+$(1)_ABSTRACT := $(addprefix $(KTEX_BUILD)/$(1)/,$(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib)
 
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $(KTEX_BUILD)/$(1)/5_place.odb
@@ -194,7 +188,7 @@ check-pixel: check-floorplan-ktex_pixel
 cts-pixel: $(KTEX_BUILD)/ktex_pixel/6_cts.odb
 route-pixel: $(KTEX_BUILD)/ktex_pixel/7_route.odb
 final-pixel: $(KTEX_BUILD)/ktex_pixel/8_final.gds $(KTEX_ROOT)/doc/img/ktex_pixel_routed.png
-views-pixel: $(KTEX_ROOT)/build/handoff/ktex_pixel/ktex_pixel.gds
+views-pixel: $(ktex_pixel_ABSTRACT)
 synth-top: $(ktex_top_NETLIST)
 floorplan-top: $(KTEX_BUILD)/ktex_top/2_floorplan.odb
 pdn-top: $(KTEX_BUILD)/ktex_top/3_pdn.odb
@@ -206,5 +200,5 @@ cts-top: $(KTEX_BUILD)/ktex_top/6_cts.odb
 route-top: $(KTEX_BUILD)/ktex_top/7_route.odb
 final-top: $(KTEX_BUILD)/ktex_top/8_final.gds $(KTEX_ROOT)/doc/img/ktex_top_routed.png \
 	$(KTEX_ROOT)/signoff/ktex_top.sources.toml
-views-top: $(KTEX_ROOT)/build/handoff/ktex_top/ktex_top.gds
+views-top: $(ktex_top_ABSTRACT)
 flow-all: views-pixel views-top final-pixel final-top
