@@ -48,14 +48,15 @@ proc net_pins {} {
 # Setup counts as missed within the repair's margin, which leaves room for the difference between
 # this extraction and sign-off's.
 set setup_margin 5
+if {![info exists eco_hold_trigger]} { set eco_hold_trigger 0 }
 proc violations {} {
-    global setup_margin
+    global setup_margin eco_hold_trigger
     set scenes [sta::scenes]
     set slow [sta::find_scene [lindex $scenes 0]]
     set fast [sta::find_scene [expr {"FF" in $scenes ? "FF" : [lindex $scenes 0]}]]
     return [list \
         setup [expr {[sta::worst_slack_scene $slow max] < $setup_margin * 1e-12}] \
-        hold [expr {[sta::worst_slack_scene $fast min] < 0}] \
+        hold [expr {[sta::worst_slack_scene $fast min] < $eco_hold_trigger * 1e-12}] \
         slew [expr {[sta::max_slew_violation_count] > 0}]]
 }
 
@@ -217,11 +218,13 @@ if {$needed} {
     }
     puts "eco: round $round rerouting $touched nets"
     global_route -end_incremental
-    set held [hold_clock_trunks [expr {$trunk_first ? [clock_trunk_nets] : {}}]]
+    # The trunks stay regular nets with their routed wires, as in the route stage's repair, since
+    # the router checks no corner spacing against special wiring.
+    set rules [expr {$trunk_first ? [lift_nondefault_rules] : {}}]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
-    release_clock_trunks $held
+    restore_nondefault_rules $rules
     if {$failed} {
         set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]
         if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }

@@ -23,8 +23,6 @@ ktex_top_LEFS := $(KTEX_CELL_LEFS) $(KTEX_PLATFORM)/lef/fakeram_256x128.lef $(KT
 # The kit's SRAMs have no layout, so they stay empty cells in the stream.
 ktex_pixel_GDS_INPUTS := $(KTEX_CELL_GDS)
 ktex_top_GDS_INPUTS := $(KTEX_CELL_GDS) $(KTEX_BUILD)/ktex_pixel/8_final.gds
-ktex_pixel_VIEWS := $(KTEX_ABSTRACT)
-ktex_top_VIEWS :=
 ktex_pixel_IMAGE_SCALE := 0.25
 ktex_top_IMAGE_SCALE := 0.5
 
@@ -102,9 +100,14 @@ $(KTEX_BUILD)/$(1)/7_trunks.odb: $(KTEX_BUILD)/$(1)/6_cts.odb $(KTEX_ROOT)/flow/
 $(KTEX_BUILD)/$(1)/7_strays.odb: $(KTEX_BUILD)/$(1)/7_trunks.odb
 	$$(call ktex_stage,$(1),7_strays,flow/trunks.tcl,KTEX_CORNER="SS FF" KTEX_TRUNK_PASS=strays)
 
-$(KTEX_BUILD)/$(1)/7_route.odb: $(KTEX_BUILD)/$(1)/7_strays.odb $(KTEX_ROOT)/flow/route.tcl \
+$(KTEX_BUILD)/$(1)/7_droute.odb: $(KTEX_BUILD)/$(1)/7_strays.odb $(KTEX_ROOT)/flow/route.tcl \
 		$(KTEX_ROOT)/flow/clock_layers.tcl $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),7_route,flow/route.tcl,KTEX_CORNER="SS FF")
+
+# The repair route after the held trunks, fill and extraction take a session of their own.
+$(KTEX_BUILD)/$(1)/7_route.odb $(KTEX_BUILD)/$(1)/7_route.spef &: $(KTEX_BUILD)/$(1)/7_droute.odb \
+		$(KTEX_ROOT)/flow/route_finish.tcl $(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
+	$$(call ktex_stage,$(1),7_finish,flow/route_finish.tcl,KTEX_CORNER="SS FF")
 
 # Each ECO round runs in a session of its own. A second detailed route in one session lost the
 # access point of a register's pin that the first had routed (DRT-1231 in X8). A round beyond the

@@ -59,32 +59,4 @@ if {![info exists detailed_route_options]} { set detailed_route_options {} }
 set held [hold_clock_trunks $clean_trunks]
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$detailed_route_options
 release_clock_trunks $held
-set drc_markers 0
-if {[file exists $reports/7_route_drc.rpt]} {
-    set handle [open $reports/7_route_drc.rpt]
-    set drc_markers [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-}
-
 write_db $build/$level/7_droute.odb
-
-# FILL AND SUPPLY PINS
-# Rows of either threshold voltage take fill of their own flavour.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-write_db $build/$level/7_route.odb
-
-# CHECKS
-# The kit has no antenna rules, so the check is expected to find nothing.
-check_placement -verbose
-set antenna_nets [check_antennas -report_file $reports/7_route_antennas.rpt]
-
-# EXTRACTED TIMING
-# The database is written first, because extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$level/7_route.spef
-foreach scene [sta::scenes] { read_spef -corner $scene $build/$level/7_route.spef }
-report_worst_slack -max
-report_worst_slack -min
-write_summary 7_route [list drc_markers $drc_markers antenna_nets $antenna_nets]

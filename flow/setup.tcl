@@ -196,3 +196,21 @@ proc release_clock_trunks {held} {
         $wire attach $net
     }
 }
+
+# NON-DEFAULT RULES
+# The trunks were routed as special wiring, and the nets beside them to the kit's spacing, so a
+# route that takes the trunks as regular nets lifts their rules while it runs.
+proc lift_nondefault_rules {} {
+    set rules {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        lappend rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+    puts "route: [expr {[llength $rules] / 2}] nets routed without their non-default rule"
+    return $rules
+}
+
+proc restore_nondefault_rules {rules} {
+    foreach {net rule} $rules { $net setNonDefaultRule $rule }
+}

@@ -35,4 +35,9 @@ set trunk_first 1 ;# trunks routed alone before the other nets (flow/trunks.tcl)
 set trunk_padding 6 ;# free sites beside each clock trunk cell
 
 # ECO
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, and with the
+# trunk clearances the route stage came to +0.1 ps at FF (release attempt at 09b60fb). A round
+# therefore runs below 5 ps and repairs hold to 6 ps.
 set eco_rounds 1
+set eco_hold_trigger 5
+set eco_hold_margin 6
