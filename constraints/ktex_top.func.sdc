@@ -12,7 +12,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICALS
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The abstract views are written without drivers, because write_timing_model counts the clock driver into every arc.
+if {![info exists ::ktex_abstract]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 # Flat timing of the top with its partitions' netlists names the register that the top alone

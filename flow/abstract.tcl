@@ -7,15 +7,9 @@ file mkdir $views
 read_db $build/$level/$stage.odb
 
 # The views leave out the port drivers, because write_timing_model counts the clock driver into every arc.
-# The top's constraints set their drivers without the partition's guard, so set_driving_cell is
-# turned into a no-op while they are read.
 set ::ktex_abstract 1
 set ::clock_tree_built 1
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
 read_constraints
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
 if {$stage eq "8_final"} {
     read_spef $build/$level/8_final.spef
 } else {
