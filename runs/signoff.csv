@@ -14,7 +14,7 @@ ktex_pixel,power_mw,53.2708
 ktex_pixel,setup_slack_ns,0.02229
 ktex_pixel,synth_cells,28230
 ktex_pixel,timed_endpoints,10331
-ktex_pixel,wire_length_um,130014
+ktex_pixel,wire_length_um,132608
 ktex_top,bench_cycles,12796
 ktex_top,bench_latency_cycles,12
 ktex_top,bench_latency_spread_cycles,0
