@@ -309,7 +309,7 @@ The top's clock enters on the west edge at the spine. Its trunk runs on M6 along
 
 A level's balanced sinks are the top's registers, or a partition's registers and its SRAMs. The store macros' clock pins are a designed offset and stay out of the top's skew. A sink that is neither balanced nor a designed offset fails the check. Skew, insertion and lead are late arrivals of the rising edge, with the automotive derates (1.092 on cells, 1.05 on nets) in at both levels, because both are timed in one flat session with both set-ups sourced. Skew is therefore a spread of late arrivals and carries no early/late split. In R9 the deepest register read 416.1 ps, and 382.6 ps without the derates.
 
-Clock trunks are routed before every other net, in a stage of their own. The other nets are set aside, and below the trunk layers an obstruction covers the die except the cells and clock pins on trunk nets, each opening grown by one spacing of its layer and kept apart from the openings of adjacent cells. A trunk can then leave its layers only inside a trunk cell, where the stacked via from the trunk layer down to the cell's pin lies within the cell's 0.27 um row, as R9 shows at 1,108 pin accesses. A trunk that still changes tracks below its layers inside another net's cell is routed again with openings at its own cells only, while the other trunks are held. With the lower layers open the router took the trunk down beside the cell and finished on M2 to M4 outside it (634 of 2,484 segments in R9): the global guides below the trunk layer cover the whole 0.57 um routing cell around the pin, which reaches more than a row past the cell, and M4 frames around the cells only moved the drop below the frame (run P4). The routed trunks are held as special wiring while the other nets are routed and in every ECO round, because the router rips up any net near a violation. A trunk net that the trunk pass leaves with a violation is not held, so that the full route can repair it. Each cell on a trunk keeps six free sites on either side and free rows above and below, so that no neighbour's pins lie under the edge of an opening. With M3 frames and full rows beside the cells, the neighbours lost their pin access and the route did not converge (trial X9).
+Clock trunks are routed before every other net, in a stage of their own. The other nets are set aside, and below the trunk layers an obstruction covers the die except the cells and clock pins on trunk nets, each opening grown by one spacing of its layer and kept apart from the openings of adjacent cells. A trunk can then leave its layers only inside a trunk cell, where the stacked via from the trunk layer down to the cell's pin lies within the cell's 0.27 um row, as R9 shows at 1,108 pin accesses. A trunk that still changes tracks below its layers inside another net's cell is routed again with openings at its own cells only, while the other trunks are held. With the lower layers open the router took the trunk down beside the cell and finished on M2 to M4 outside it (634 of 2,484 segments in R9): the global guides below the trunk layer cover the whole 0.57 um routing cell around the pin, which reaches more than a row past the cell, and M4 frames around the cells only moved the drop below the frame (run P4). The routed trunks are held as special wiring while the other nets are routed, because the router rips up any net near a violation. A trunk net that the trunk pass leaves with a violation is not held, so that the full route can repair it. The router checks no corner spacing against special wiring, so a second detailed route in a session of its own takes the trunks back as regular, already routed nets and clears what the first left (8 M4 corner-spacing violations in the release attempt at 09b60fb, none after the repair in trial X25). The clock nets' non-default rules are lifted for that route and for the ECO rounds' routes, which take the trunks the same way, because the other nets were routed to the kit's spacing beside them. Each cell on a trunk keeps six free sites on either side and free rows above and below, so that no neighbour's pins lie under the edge of an opening. With M3 frames and full rows beside the cells, the neighbours lost their pin access and the route did not converge (trial X9).
 
 The partitions' clock pins are not left to the tree builder. On its macro tree they sat with the top's clock gates, and the builder delayed the gates by the partitions' internal insertion (about 190 ps at SS), which put the top's registers about 90 ps after the partitions' registers and called for 3,141 hold buffers (run T5). The pins are taken off before the tree is built and get a tree of their own afterwards: a buffer at the spine's centre, fed from the clock port's buffer, drives one buffer above each partition column, and each of those drives the two clock pins of its column. The four pins are then clocked within 1 ps of each other, and a partition's registers land near the mean arrival of the top's registers (run T6).
 

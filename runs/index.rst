@@ -589,6 +589,17 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - 31,682 (2.0% SLVT)
      - ``x19_pixel_macro_cluster.rst``
+   * - X25
+     - ktex_pixel
+     - e9fe0d6 from the route, on the routed partition of the release attempt at 09b60fb, eight threads a stage
+     - repair route with the trunks regular and non-default rules lifted: sign-off's routing check passes (8 corner-spacing violations cleared), 0 of 2,869 trunk segments outside their cells; one ECO round to 6 ps of hold
+     - +16.5
+     - 0
+     - +6.8 (FF)
+     - none
+     - 0 (router); sign-off routing pass
+     - 31,769 (2.1% SLVT)
+     - ``x25_route_repair.rst``
    * - A1
      - ktex_pixel, ktex_top
      - 94f21d1
