@@ -471,12 +471,15 @@ if {$level eq "ktex_top"} { set_case_analysis 0 [get_ports scan_en] }
 # A cell moved by the first legalization gets its clearance again in the second.
 if {$trunk_first} {
     set_placement_padding -instances [get_cells [lmap inst [trunk_cells] {$inst getName}]] -left $trunk_padding -right $trunk_padding
+    set held {}
+    if {[info exists trunk_landings]} { set held [move_trunk_cells $trunk_landings $trunk_padding $legal_displacement] }
     set clearances {}
     foreach pass {1 2} {
         foreach blockage $clearances { odb::dbBlockage_destroy $blockage }
-        set clearances [trunk_clearances $trunk_padding]
+        set clearances [trunk_clearances $trunk_padding $held]
         detailed_placement -max_displacement $legal_displacement
     }
+    foreach inst $held { $inst setPlacementStatus PLACED }
     puts "cts: [llength [trunk_cells]] trunk cells kept clear by [llength $clearances] blockages"
 } else {
     detailed_placement -max_displacement $legal_displacement

@@ -5,6 +5,8 @@ set corners [expr {[info exists ::env(KTEX_CORNER)] ? $::env(KTEX_CORNER) : "SS"
 set corner [lindex $corners 0]
 set repair_design_options {}
 source flow/$level/settings.tcl
+# A study can turn the trunk pass on or off for one build without touching the level's settings.
+if {[info exists ::env(KTEX_TRUNK_FIRST)]} { set trunk_first $::env(KTEX_TRUNK_FIRST) }
 
 # LIBERTY
 # A list such as "SS FF" loads one timing corner for each, so that setup and hold repair see both.
@@ -114,7 +116,7 @@ proc trunk_cells {} {
     return [dict values $cells]
 }
 
-proc trunk_clearances {padding} {
+proc trunk_clearances {padding {held {}}} {
     set block [ord::get_db_block]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set core [$block getCoreArea]
@@ -126,7 +128,7 @@ proc trunk_clearances {padding} {
     }
     set blockages {}
     foreach inst [trunk_cells] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[$inst getPlacementStatus] ne "PLACED" && $inst ni $held} continue
         set box [$inst getBBox]
         set x0 [expr {max([$core xMin], [$box xMin] - $padding * $site_width)}]
         set x1 [expr {min([$core xMax], [$box xMax] + $padding * $site_width)}]
@@ -147,6 +149,165 @@ proc trunk_clearances {padding} {
         }
     }
     return $blockages
+}
+
+# TRUNK LANDINGS
+# A trunk comes down to its cell through a via from the lowest trunk layer, whose landing on the
+# layer below must lie inside the cell. A track of either layer is free when its wire clears the
+# supply straps of that layer by the wide-metal spacing. At the top the M6 straps of the core
+# grid cover every track over about three rows in twenty (trial X18: 43 of 343 trunk cells).
+proc supply_straps {layer} {
+    set straps {}
+    foreach name {VDD VSS} {
+        foreach special [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$special getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                set width [expr {min([$box getDX], [$box getDY])}]
+                set spacing [expr {[$layer hasV55SpacingRules] ? [$layer findV55Spacing $width 0] : [$layer getSpacing]}]
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $spacing]
+            }
+        }
+    }
+    return $straps
+}
+
+proc free_tracks {layer straps box inset} {
+    lassign $box x0 y0 x1 y1
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    lassign [expr {$horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}] origin count step
+    lassign [expr {$horizontal ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}] low high along_low along_high
+    set free 0
+    for {set track [expr {$origin + $step * max(0, int(ceil(double($low + $inset - $origin) / $step)))}]} {$track <= $high - $inset} {incr track $step} {
+        set clear 1
+        foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1 spacing
+            lassign [expr {$horizontal ? [list $sx0 $sy0 $sx1 $sy1] : [list $sy0 $sx0 $sy1 $sx1]}] a0 b0 a1 b1
+            set reach [expr {[$layer getWidth] / 2 + $spacing}]
+            if {$a0 < $along_high && $a1 > $along_low && $track + $reach > $b0 && $track - $reach < $b1} { set clear 0; break }
+        }
+        incr free $clear
+    }
+    return $free
+}
+
+proc trunk_landings {box} {
+    global trunk_strap_cache
+    set tech [ord::get_db_tech]
+    set trunk [$tech findLayer [lindex $::ktex_clock_trunk_layers 0]]
+    set below [$tech findRoutingLayer [expr {[$trunk getRoutingLevel] - 1}]]
+    foreach layer [list $trunk $below] {
+        if {![info exists trunk_strap_cache($layer)]} { set trunk_strap_cache($layer) [supply_straps $layer] }
+    }
+    foreach via [$tech getVias] {
+        if {![$via isDefault] || [$via getBottomLayer] ne $below} continue
+        foreach part [$via getBoxes] {
+            if {[$part getTechLayer] eq $below} { set landing $part }
+        }
+    }
+    set inset [expr {[$trunk getDirection] eq "HORIZONTAL" ? [$landing yMax] : [$landing xMax]}]
+    if {[free_tracks $below $trunk_strap_cache($below) $box [expr {[$below getWidth] / 2}]] == 0} { return 0 }
+    return [free_tracks $trunk $trunk_strap_cache($trunk) $box $inset]
+}
+
+proc clear_of_trunks {inst place taken gap} {
+    lassign $place x0 y0 x1 y1
+    set height [expr {$y1 - $y0}]
+    dict for {other box} $taken {
+        if {$other eq $inst} continue
+        lassign $box a0 b0 a1 b1
+        if {$a0 - $gap < $x1 + $gap && $a1 + $gap > $x0 - $gap && $b0 - $height < $y1 && $b1 + $height > $y0} { return 0 }
+    }
+    return 1
+}
+
+# Trunk cells with fewer free landings than the minimum, or with another trunk cell inside their
+# padding or in the rows beside them, move to the nearest place with enough landings, clear of
+# fixed cells and of the other trunk cells. Trial X18 left 28 such pairs, most of them in the
+# store's delay chains, where one net ran through the other cell's opening. All trunk cells are then
+# held while the legalizer makes room and while their clearances are legalized, since the
+# clearances' legalization left 15 of them short of landings again. The caller releases them.
+proc move_trunk_cells {minimum padding displacement} {
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        set key [expr {[[$inst getMaster] getType] eq "BLOCK" ? "block" : [$box yMin]}]
+        dict lappend fixed $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set cells [trunk_cells]
+    set taken {}
+    foreach inst $cells {
+        set box [$inst getBBox]
+        dict set taken $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set gap [expr {$padding * $site_width}]
+    set moved {}
+    set stuck {}
+    foreach inst $cells {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set place [dict get $taken $inst]
+        if {[trunk_landings $place] >= $minimum && [clear_of_trunks $inst $place $taken $gap]} continue
+        lassign $place x0 y0 x1 y1
+        set width [expr {$x1 - $x0}]
+        set height [expr {$y1 - $y0}]
+        set candidates {}
+        for {set row_step -8} {$row_step <= 8} {incr row_step} {
+            for {set site_step -24} {$site_step <= 24} {incr site_step} {
+                lappend candidates [list [expr {abs($row_step) * $height + abs($site_step) * $site_width}] $site_step $row_step]
+            }
+        }
+        set best ""
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            lassign $candidate distance site_step row_step
+            set x [expr {$x0 + $site_step * $site_width}]
+            set y [expr {$y0 + $row_step * $height}]
+            if {![dict exists $rows $y]} continue
+            set orient ""
+            foreach row [dict get $rows $y] {
+                lassign $row row_x0 row_x1 row_orient
+                if {$x >= $row_x0 && $x + $width <= $row_x1} { set orient $row_orient }
+            }
+            if {$orient eq ""} continue
+            set place [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+            set clear 1
+            set nearby [concat [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}] [expr {[dict exists $fixed block] ? [dict get $fixed block] : {}}]]
+            foreach other $nearby {
+                lassign $other a0 b0 a1 b1
+                if {$a0 < $x + $width && $a1 > $x && $b0 < $y + $height && $b1 > $y} { set clear 0; break }
+            }
+            if {$clear && [clear_of_trunks $inst $place $taken $gap] && [trunk_landings $place] >= $minimum} {
+                set best [list $x $y $orient]
+                break
+            }
+        }
+        if {$best eq ""} {
+            lappend stuck [$inst getName]
+            continue
+        }
+        lassign $best x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict set taken $inst [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        lappend moved $inst
+    }
+    set held $moved
+    foreach inst $cells {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    detailed_placement -max_displacement $displacement
+    puts "trunk landings: [llength $moved] trunk cells moved to clear places with $minimum free landings, [llength $stuck] left: $stuck"
+    return $held
 }
 
 # HELD CLOCK TRUNKS

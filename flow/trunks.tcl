@@ -20,7 +20,7 @@ foreach {layer adjustment} $routing_adjustments {
 
 # CLOCK TRUNKS
 # The trunk nets are routed first and alone. Below the trunk layers an obstruction covers the die
-# except the cells and clock pins on trunk nets, each grown by one spacing of the layer, so a trunk
+# except the cells and clock pins on trunk nets, each grown by a spacing of the layer, so a trunk
 # leaves its layers only inside a cell that it connects to, and metal in the cell keeps its spacing
 # to the obstruction. With the lower layers open the router dropped beside the cells (run R9: 634
 # of 2,484 trunk segments outside them), and M4 frames moved the drop below the frame (run P4).
@@ -48,13 +48,22 @@ proc trunk_openings {nets} {
     return [lsort -unique $openings]
 }
 
+# The router takes an obstruction for metal of the obstruction's own size, whatever effective width
+# it is given, and keeps the wide-metal spacing to it: 0.072 um on M4 and M5 against 0.024. Where
+# the line ends below the trunk face the row's edges (M5 under the top's M6 trunks), the openings
+# are grown by that spacing (setting trunk_margin wide), so that metal clear of the obstruction is
+# metal inside the cell.
+if {![info exists trunk_margin]} { set trunk_margin spacing }
+
 proc trunk_cover {openings} {
-    global block tech lowest_trunk
+    global block tech lowest_trunk trunk_margin
     set die [$block getDieArea]
     set cover {}
     for {set routing_level 2} {$routing_level < $lowest_trunk} {incr routing_level} {
         set layer [$tech findRoutingLayer $routing_level]
         set margin [$layer getSpacing]
+        set wide [expr {$trunk_margin eq "wide" && [$layer hasV55SpacingRules]}]
+        if {$wide} { set margin [$layer findV55Spacing [$die dx] 0] }
         set holes [lmap opening $openings {
             lassign $opening x0 y0 x1 y1
             list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]

@@ -53,8 +53,12 @@ set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # ROUTING
 # The top's trunk pass left 256 violations on 56 nets after five passes, mostly M5 line ends
 # below an M6 trunk, and the full route then stopped on DRT-0206 (trial X18), so the top routes
-# its trunks with the other nets.
+# its trunks with the other nets. The settings after it hold for a trunk pass at the top, which a
+# study turns on with KTEX_TRUNK_FIRST=1 (trial X26).
 set trunk_first 0
+set trunk_padding 6 ;# free sites beside each clock trunk cell
+set trunk_margin wide ;# openings below the trunk grown by the wide-metal spacing (flow/trunks.tcl)
+set trunk_landings 2 ;# free M6 tracks with an M5 landing inside each trunk cell (proc move_trunk_cells)
 set routing_adjustments {M2-M5 0.20 M6-M7 0.10}
 # A release run goes on to the detailed route even with overflow, so that every check is judged.
 set global_route_options {-allow_congestion}
