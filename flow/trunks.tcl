@@ -84,6 +84,31 @@ proc trunk_cover {openings} {
                 if {$o0 < $o1 && $p0 < $p1} { lappend pieces $overlap }
             }
         }
+        # The router reads each obstruction for itself, and a sliver of the cover beside an opening
+        # counts as narrow metal: beside clkbuf_store_3_delay7 one 0.018 um wide let a VIA45 stand
+        # 5 nm out of the cell. Wide openings therefore get a frame one margin wide.
+        if {$wide} {
+            foreach hole $holes {
+                lassign $hole x0 y0 x1 y1
+                set sides [list \
+                    [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] $x0 [expr {$y1 + $margin}]] \
+                    [list $x1 [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+                    [list $x0 [expr {$y0 - $margin}] $x1 $y0] \
+                    [list $x0 $y1 $x1 [expr {$y1 + $margin}]]]
+                foreach side $sides {
+                    lassign $side a0 b0 a1 b1
+                    set side [list [expr {max($a0, [$die xMin])}] [expr {max($b0, [$die yMin])}] [expr {min($a1, [$die xMax])}] [expr {min($b1, [$die yMax])}]]
+                    if {[lindex $side 0] >= [lindex $side 2] || [lindex $side 1] >= [lindex $side 3]} continue
+                    set parts [list $side]
+                    foreach other $holes {
+                        set remaining {}
+                        foreach part $parts { lappend remaining {*}[subtract_box $part $other] }
+                        set parts $remaining
+                    }
+                    lappend pieces {*}$parts
+                }
+            }
+        }
         foreach piece $pieces {
             set obstruction [odb::dbObstruction_create $block $layer {*}$piece]
             $obstruction setEffectiveWidth [$layer getWidth]
