@@ -600,3 +600,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - not run
      - ``a1_automotive_refusals.rst``
+   * - X26
+     - ktex_top
+     - 9c35bfc and 9f2cb63, on X18's clock tree database with the trunk cells moved, four threads a stage
+     - trunk pass and strays pass: 4 violations, all at the clk port on M4; ``clock_routing`` 5 exceptions in 5,774 segments (clk and the two partition clock nets, none on the other 139 trunk nets); full route on the held trunks stopped after seven passes at 1,247 violations, not converging
+     - -1.33 (placement estimate after the moves)
+     -
+     - -1.58 (placement estimate after the moves)
+     - not read
+     - not run
+     -
+     - ``x26_top_trunk_pass.rst``
