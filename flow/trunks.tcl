@@ -20,7 +20,7 @@ foreach {layer adjustment} $routing_adjustments {
 
 # CLOCK TRUNKS
 # The trunk nets are routed first and alone. Below the trunk layers an obstruction covers the die
-# except the cells and clock pins on trunk nets, each grown by one spacing of the layer, so a trunk
+# except the cells and clock pins on trunk nets, each grown by a spacing of the layer, so a trunk
 # leaves its layers only inside a cell that it connects to, and metal in the cell keeps its spacing
 # to the obstruction. With the lower layers open the router dropped beside the cells (run R9: 634
 # of 2,484 trunk segments outside them), and M4 frames moved the drop below the frame (run P4).
@@ -48,13 +48,22 @@ proc trunk_openings {nets} {
     return [lsort -unique $openings]
 }
 
+# The router takes an obstruction for metal of the obstruction's own size, whatever effective width
+# it is given, and keeps the wide-metal spacing to it: 0.072 um on M4 and M5 against 0.024. Where
+# the line ends below the trunk face the row's edges (M5 under the top's M6 trunks), the openings
+# are grown by that spacing (setting trunk_margin wide), so that metal clear of the obstruction is
+# metal inside the cell.
+if {![info exists trunk_margin]} { set trunk_margin spacing }
+
 proc trunk_cover {openings} {
-    global block tech lowest_trunk
+    global block tech lowest_trunk trunk_margin
     set die [$block getDieArea]
     set cover {}
     for {set routing_level 2} {$routing_level < $lowest_trunk} {incr routing_level} {
         set layer [$tech findRoutingLayer $routing_level]
         set margin [$layer getSpacing]
+        set wide [expr {$trunk_margin eq "wide" && [$layer hasV55SpacingRules]}]
+        if {$wide} { set margin [$layer findV55Spacing [$die dx] 0] }
         set holes [lmap opening $openings {
             lassign $opening x0 y0 x1 y1
             list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
@@ -73,6 +82,31 @@ proc trunk_cover {openings} {
                 set overlap [list [expr {max($x0, $a0)}] [expr {max($y0, $b0)}] [expr {min($x1, $a1)}] [expr {min($y1, $b1)}]]
                 lassign $overlap o0 p0 o1 p1
                 if {$o0 < $o1 && $p0 < $p1} { lappend pieces $overlap }
+            }
+        }
+        # The router reads each obstruction for itself, and a sliver of the cover beside an opening
+        # counts as narrow metal: beside clkbuf_store_3_delay7 one 0.018 um wide let a VIA45 stand
+        # 5 nm out of the cell. Wide openings therefore get a frame one margin wide.
+        if {$wide} {
+            foreach hole $holes {
+                lassign $hole x0 y0 x1 y1
+                set sides [list \
+                    [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] $x0 [expr {$y1 + $margin}]] \
+                    [list $x1 [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+                    [list $x0 [expr {$y0 - $margin}] $x1 $y0] \
+                    [list $x0 $y1 $x1 [expr {$y1 + $margin}]]]
+                foreach side $sides {
+                    lassign $side a0 b0 a1 b1
+                    set side [list [expr {max($a0, [$die xMin])}] [expr {max($b0, [$die yMin])}] [expr {min($a1, [$die xMax])}] [expr {min($b1, [$die yMax])}]]
+                    if {[lindex $side 0] >= [lindex $side 2] || [lindex $side 1] >= [lindex $side 3]} continue
+                    set parts [list $side]
+                    foreach other $holes {
+                        set remaining {}
+                        foreach part $parts { lappend remaining {*}[subtract_box $part $other] }
+                        set parts $remaining
+                    }
+                    lappend pieces {*}$parts
+                }
             }
         }
         foreach piece $pieces {
