@@ -622,3 +622,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      -
      - ``x26_top_trunk_pass.rst``
+   * - R10 (partition)
+     - ktex_pixel
+     - 4de5fed, ``make -j2 signoff`` in a clean clone, eight threads a stage
+     - synthesis to ``SIGNOFF PASS`` (trunks first, repair route, one ECO round); ``clock_routing`` 0 of 2,869 segments outside their cells; own checks pass
+     - +16.5
+     - 0
+     - +6.8 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,769 (2.1% SLVT)
+     - ``r10_release.rst``
+   * - R10 (top)
+     - ktex_top
+     - 4de5fed, same run
+     - synthesis to sign-off (two ECO rounds, the first in four attempts against DRT-1231): every check passes but ``record``; clock transition 55.1 ps, none over 60 ps; flat hold at FF +1.1 ps; ``clock_routing`` 1,427 of 4,065 and the clock targets fail
+     - +8.6
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,788 (5.3% SLVT)
+     - ``r10_release.rst``
