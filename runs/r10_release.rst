@@ -48,7 +48,12 @@ Every check of the top passed but ``record``::
            fail cell_area_um2: 2051.5, recorded as 2006.3 (within 40.1)
            fail setup_slack_ns: 0.008616, recorded as 0.035678 (within 0.0182)
 
-The top's figures in runs/signoff.csv came from trial X17, which built the cut long roots on R8's placed top and partition. R10 rebuilt the top on the new partition's views, with a new placement and tree, and its setup slack and cell area moved beyond the record's 2% (of the period for a slack). The record of both levels was then renewed from R10's own build (``signoff run --record``, each level in a session of its own, ``--out`` apart from R10's reports), and that run's verdict is in the section below.
+The top's figures in runs/signoff.csv came from trial X17, which built the cut long roots on R8's placed top and partition. R10 rebuilt the top on the new partition's views, with a new placement and tree, and its setup slack and cell area moved beyond the record's 2% (of the period for a slack). The record of both levels was then renewed from R10's own build (``signoff run --record``, each level in a session and a checkout of its own at 4de5fed, ``--out`` apart from R10's reports), and runs/signoff.csv now holds R10's figures. Those runs passed every check, with the record written and not compared::
+
+   SIGNOFF PASS ktex_pixel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ktex_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The release run itself therefore stands at ``SIGNOFF FAIL`` for the top, and a later release run of the same flow compares against R10's record.
 
 Figures
 -------
@@ -142,6 +147,40 @@ The clock-routing summary lines::
    clock_routing: ktex_top: trunk on M6-M7, 136 trunk nets, 4065 segments, 1792 of them pin access, 1427 exceptions
 
 The layout pictures in doc/img are R10's.
+
+Clock-routing reports
+---------------------
+
+Both reports were written by ``make checks`` from the final databases of R10 and are handed over with them. Their headers and shape counts:
+
+.. code-block:: text
+
+   Clock routing of ktex_pixel from build/flow/ktex_pixel/8_final.odb
+   Trunk net: a clock net whose loads are all clock buffers, inverters, clock gates or partition clock pins.
+   Trunk layers: M5-M6. Below them only pin access: a wire, or a via's cut and lower metal, wholly inside
+   the bounding box of a cell or macro on the net, or inside a shape of the clk port or of a partition clock pin.
+   Above them nothing.
+   trunk shapes wire M6: 235, M5: 375, M4: 264, M3: 260, M2: 235
+   trunk shapes via M5-M6: 475, M4-M5: 266, M3-M4: 255, M2-M3: 263, M1-M2: 241
+   59 trunk nets, 2869 segments, 1784 of them pin access, 0 exceptions
+
+   Clock routing of ktex_top from build/flow/ktex_top/8_final.odb
+   Trunk layers: M6-M7 (the same rule)
+   trunk shapes wire M7: 165, M6: 346, M5: 345, M4: 328, M3: 413, M2: 193
+   trunk shapes via M6-M7: 335, M5-M6: 350, M4-M5: 318, M3-M4: 325, M2-M3: 492, M1-M2: 455
+   136 trunk nets, 4065 segments, 1792 of them pin access, 1427 exceptions
+
+The per-layer lines are joined here, one line a layer in the reports.
+
+Hand-off
+--------
+
+``make handoff`` in R10's checkout, after the run, collected 14 files for the partition and 18 for the top under build/handoff, each with a manifest that names the commit 4de5fed, and the top's manifest names the partition's LEF and Liberty files with the same checksums as in the partition's folder::
+
+   handoff: ktex_pixel: 14 files in build/handoff/ktex_pixel, commit 4de5fedc98898887d67d2f11fb921efb1475be6c
+   handoff: ktex_top: 18 files in build/handoff/ktex_top, commit 4de5fedc98898887d67d2f11fb921efb1475be6c
+
+The top's views of its own (LEF and Liberty at three corners, one session a corner) were first written in this run.
 
 What R10 leaves open
 --------------------
