@@ -3,7 +3,7 @@ Kimball-TEX integration notes
 
 Kimball-TEX (``ktex_top``) is the palette texture sampler of one shader core, and the GPU carries two of them. Both are the same hardened block with the same views. It is built for ASAP7 at 1.1 GHz (909 ps) and signed off at SS (0.63 V, 100 C) with the automotive derates of an AEC-Q100 Grade 2 part. The block contains the palette store (four ``fakeram_256x128`` macros) and four placed copies of the hardened partition ``ktex_pixel`` (``u_pixel0`` to ``u_pixel3``), each with eight ``fakeram7_256x32`` palette buffers. Its ports and cycle rules are given in the interface specification, "Kimball-TEX interface".
 
-The signed-off state is release run R9 (``make -j2 signoff`` in a clean clone of commit 84545bb), which gave ``SIGNOFF PASS`` at both levels in both modes. Every figure below names the run that made it. Figures marked "measured on R9's final files" were taken with the project's checks from R9's final netlists, databases and extractions. A newer release run will renew the tables row by row.
+The current state is release run R10 (``make -j2 signoff`` in a clean clone of commit 4de5fed). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its setup slack and cell area had moved beyond the figures recorded from an earlier trial, so R10's own verdict for the top is ``SIGNOFF FAIL`` on that check alone. The sign-off of the same build with the record renewed had not ended when these notes were written. Every figure below names the run that made it. Figures marked "measured on R10's final files" were taken with the project's checks from R10's final netlists, databases and extractions.
 
 Outline
 -------
@@ -18,26 +18,26 @@ Coordinates are in um from the lower-left corner of the die.
      - run
    * - die
      - 359.856 x 228.150 (82,101 um2)
-     - R9
+     - R10
    * - core
      - 357.696 x 225.990, 1.080 inside the die on every side
-     - R9
+     - R10
    * - partitions
      - 141.858 x 90.450 each, ``u_pixel0`` at (53.088, 136.620) and ``u_pixel1`` at (204.960, 136.620) in R0, ``u_pixel2`` at (53.088, 1.080) and ``u_pixel3`` at (204.960, 1.080) mirrored about x
-     - R9
+     - R10
    * - spine between the partition rows
      - y = 91.530 to 136.620
-     - R9
+     - R10
    * - palette store
      - two pairs of 16.72 x 84 macros in the west strip, one pair in each of its north and south corners
-     - R9
+     - R10
 
 The sign-off goal holds the die area between 80,855 and 82,360 um2, so later release runs keep the outline within that band.
 
 Pins
 ~~~~
 
-All 911 signal pins lie on the west and east edges, and the north and south edges carry none. Pins are on the horizontal layers M4 (0.084 um deep and 0.024 um wide) and M6 (0.069 um deep and 0.032 um wide), at least 0.096 um apart.
+All 911 signal pins lie on the west and east edges, and the north and south edges carry none. Pins are on the horizontal layers M4 (0.084 um deep and 0.024 um wide) and M6 (0.069 um deep and 0.032 um wide). Pins on the same layer are at least 0.096 um apart on M4 and 0.128 um on M6.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ All 911 signal pins lie on the west and east edges, and the north and south edge
      - 17
      - 91.088 to 137.296
 
-Pins and layers were measured on R9's final files (``8_final.def``). The regions are fixed by the floorplan: the palette slices of ``west_data`` enter beside their store pair, the other west inputs enter at the spine, and ``clk``, ``rst_n`` and ``scan_en`` lie in the middle of the spine (y = 106.53 to 121.62 um). Inside its region each pin is placed again after the first placement pass, beside the cells that it drives, so the position and layer of a single bit can change from one release run to the next. The DEF marks the pins as placed, not fixed. The chip should therefore take pin positions from each hand-off, never from this table.
+Pins and layers were measured on R10's final files (``8_final.def``). Every pin of R10 has the position and layer that it had in R9. The regions are fixed by the floorplan: the palette slices of ``west_data`` enter beside their store pair, the other west inputs enter at the spine, and ``clk``, ``rst_n`` and ``scan_en`` lie in the middle of the spine (y = 106.53 to 121.62 um). Inside its region each pin is placed again after the first placement pass, beside the cells that it drives, so the position and layer of a single bit can change from one release run to the next. The DEF marks the pins as placed, not fixed. The chip should therefore take pin positions from each hand-off, never from this table.
 
 Routing layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +138,7 @@ Routing layers and keep-outs
    * - M8 and M9
      - the supply mesh over the whole core, with the M9 straps as the block's supply pins
 
-Sign-off of R9 found no signal net above M7. The chip must treat M1 to M9 as blocked over the whole core and route no signal across the block. The only connections are the edge pins and the bumps on the M9 straps.
+Sign-off of R10 found no signal net above M7. The chip must treat M1 to M9 as blocked over the whole core and route no signal across the block. The only connections are the edge pins and the bumps on the M9 straps.
 
 The block's own flow sets no halo outside its die. Its core stands 1.08 um inside the die edge, and that margin holds no cells. Note that the west edge carries 730 pins within 185 um on M4 and M6, so the chip's blockages must leave the M4 and M6 tracks in front of the pin ranges open. The texture cache is expected to abut the west edge.
 
@@ -151,7 +151,7 @@ The block has one clock input, ``clk``, on the west edge. The chip's clock contr
 
 The port drives a single ``BUFx12_ASAP7_75t_SL`` 1.2 um inside the edge, and the whole tree hangs below it. It feeds the top's register tree, a tree of its own for the four partition clock pins (a buffer at the spine's centre and one above each partition column), and a line of delay buffers with a buffer beside each store macro's clock pin. The top's trunks run on M6 along the spine and on M7 to the partitions and register groups, and each partition's trunk runs on M5 and M6.
 
-The SDC gives ``clk`` the driving cell of every input (``BUFx4_ASAP7_75t_L``, pin Y). It sets no clock transition and no source latency, and the clock is propagated once the tree is built. The chip must therefore feed ``clk`` with an edge no slower than a ``BUFx4`` gives into the port's load, which is 1.31 fF at SS (0.11 fF of wire and the 1.20 fF input of the ``BUFx12``, measured on R9's final files). A slower edge at the port was not timed.
+The SDC gives ``clk`` the driving cell of every input (``BUFx4_ASAP7_75t_L``, pin Y). It sets no clock transition and no source latency, and the clock is propagated once the tree is built. The chip must therefore feed ``clk`` with an edge no slower than a ``BUFx4`` gives into the port's load, which is 1.31 fF at SS (0.11 fF of wire and the 1.20 fF input of the ``BUFx12``, measured on R10's final files). The top's Liberty view gives ``clk`` the same input capacitance at SS. A slower edge at the port was not timed.
 
 To the chip's clock tree the block is one sink. Its port budgets count from the block's own mean register arrival (see "Port budgets"), so the chip balances the registers that talk to the block against the mean arrival below.
 
@@ -167,55 +167,55 @@ To the chip's clock tree the block is one sink. Its port budgets count from the 
    * - transition at the ``clk`` port, rise / fall
      -
      - 13.0 / 14.0 ps
-     - 9.0 / 9.3 ps
+     - 9.0 / 9.2 ps
      - 7.1 / 7.2 ps
-     - measured on R9's final files
+     - measured on R10's final files
    * - insertion delay from the port to the deepest sink
      - 350 ps at SS
-     - 416.1 ps
-     - 326.6 ps
-     - 277.6 ps
-     - measured on R9's final files
+     - 415.8 ps
+     - 323.6 ps
+     - 274.3 ps
+     - measured on R10's final files
    * - mean arrival at the top's 2,417 registers, late
      -
-     - 346.0 ps
-     - 265.0 ps
-     - 220.3 ps
-     - measured on R9's final files
+     - 344.0 ps
+     - 262.7 ps
+     - 217.6 ps
+     - measured on R10's final files
    * - mean arrival at the top's registers, midway between early and late (sign-off)
      -
-     - 318.0 ps
-     - 244.2 ps
-     - 203.4 ps
-     - R9
+     - 316.0 ps
+     - 241.9 ps
+     - 200.9 ps
+     - R10
    * - skew among the top's registers
      - 30 ps
-     - 50.2 ps
-     - 42.5 ps
-     - 40.4 ps
-     - measured on R9's final files
+     - 60.0 ps
+     - 48.5 ps
+     - 41.5 ps
+     - measured on R10's final files
    * - skew inside each partition (1,914 registers and SRAMs)
      - 30 ps
-     - 26.7 ps
-     - 24.6 ps
-     - 23.7 ps
-     - measured on R9's final files
+     - 28.8 ps
+     - 24.8 ps
+     - 24.3 ps
+     - measured on R10's final files
    * - lead of the store macros' clock pins before the top's mean
      - 60 ps within 6 ps at SS
-     - 32.3 to 35.5 ps
-     - 27.5 to 29.0 ps
-     - 25.5 to 26.0 ps
-     - measured on R9's final files
+     - 27.5 to 32.2 ps
+     - 22.5 to 25.5 ps
+     - 20.2 to 22.1 ps
+     - measured on R10's final files
    * - worst transition at a pin of the top's tree
      - 60 ps
-     - 75.8 ps, 19 pins over
-     - 70.2 ps, 9 pins over
-     - 69.4 ps, 6 pins over
-     - R9, own check
+     - 55.1 ps, no pin over
+     - 52.3 ps, no pin over
+     - 52.1 ps, no pin over
+     - R10, own check
 
-The measured rows come from ``checks/clock_targets.tcl`` as the project's checks run it, flat with both final netlists, each level's extraction and the partition's Liberty view of that corner. They are late arrivals of the rising edge with the automotive derates in. The deepest sink is a register of ``u_pixel0`` at SS (``u_unpack.index[6]``) and a palette buffer's clock pin (``u_palette.u_buffer_a2.u_macro/clk``) at TT and FF. Of the 416.1 ps at SS, 158.0 ps lie in the top and 258.1 ps in the partition (R9).
+The measured rows come from ``checks/clock_targets.tcl`` as the project's checks run it, flat with both final netlists, each level's extraction and the partition's Liberty view of that corner. They are late arrivals of the rising edge with the automotive derates in. The deepest sink is a register of ``u_pixel0`` at SS (``u_unpack.index[6]``) and a palette buffer's clock pin (``u_palette.u_buffer_b2.u_macro/clk``) at TT and FF. The top's widest spread lies between registers of ``u_west`` at every corner, with ``u_west.quad_q[43]`` the latest. The share of the insertion delay in the top and in the partition was not measured on R10, because the flat session gives no arrival at the partitions' hierarchical clock pins. In R9 it was 158.0 ps in the top and 258.1 ps in the partition at SS.
 
-The store macros' clock pins are a designed offset, outside the top's skew (Kimball-TEX implementation plan, "Clocks"). They are clocked 60 ps before the mean arrival of the top's registers at SS, within 6 ps, so that the palette register can drive the store's write data against the macros' 50 ps input hold without hold buffers. By design the lead shrinks to about 40 ps at FF, where hold rests on the logic ahead of ``wd_in``. In R9 the lead came out short at every corner, because the tree set it against a mean estimated on placement parasitics. Hold at the top nevertheless passes on every path, the worst at +0.25 ps at FF in sign-off and +1.3 ps in flat timing (R9).
+The store macros' clock pins are a designed offset, outside the top's skew (Kimball-TEX implementation plan, "Clocks"). They are clocked 60 ps before the mean arrival of the top's registers at SS, within 6 ps, so that the palette register can drive the store's write data against the macros' 50 ps input hold without hold buffers. By design the lead shrinks to about 40 ps at FF, where hold rests on the logic ahead of ``wd_in``. In R10, as in R9, the lead came out short at every corner, because the tree set it against a mean estimated on placement parasitics. Hold at the top nevertheless passes on every path, the worst at +6.0 ps at FF in sign-off and +1.1 ps in flat timing (R10).
 
 Reset
 -----
@@ -258,7 +258,7 @@ After reset the sender keeps the rules of section "Rules for the sender": commit
 Port budgets
 ------------
 
-Every input and output delay counts from the clock arrival at the top's register nearest the mean arrival of its registers, at every corner (``at_mean_arrival`` in the sign-off's SDC helper). In R9 that mean lay at 318.0 ps at SS (see "Clock"). The budgets are shares of the period that the chip's side of each path may spend.
+Every input and output delay counts from the clock arrival at the top's register nearest the mean arrival of its registers, at every corner (``at_mean_arrival`` in the sign-off's SDC helper). In R10 that reference lay at 316.0 ps at SS (see "Clock"). The budgets are shares of the period that the chip's side of each path may spend.
 
 .. list-table::
    :header-rows: 1
@@ -302,23 +302,23 @@ A min delay of 0 means that the chip may change an input at the reference arriva
      - ``shift``
      - run
    * - sign-off setup at SS
-     - +13.9 ps
-     - +4,723.4 ps
-     - R9
+     - +8.6 ps
+     - +4,668.6 ps
+     - R10
    * - sign-off hold at FF
-     - +0.25 ps
-     - +0.25 ps
-     - R9
+     - +6.0 ps
+     - +6.0 ps
+     - R10
    * - flat setup at SS, both netlists
-     - +13.8 ps
-     - +4,727.2 ps
-     - R9, own check
+     - +8.9 ps
+     - +4,671.3 ps
+     - R10, own check
    * - flat hold at FF, both netlists
-     - +1.3 ps
-     - +1.3 ps
-     - R9, own check
+     - +1.1 ps
+     - +1.1 ps
+     - R10, own check
 
-The SDC sources two files by path: the automotive set-up at ``build/automotive/ktex_top.tcl``, relative to the working directory, and the sign-off's helper ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival``. The helper finds the reference register only when ``::clock_tree_built`` is set before the SDC is read. It then propagates the clocks. Without it the delays count from the ideal edge at the port, which is not how the block was signed off.
+The SDC sources two files by path: the automotive set-up at ``build/automotive/ktex_top.tcl``, relative to the working directory, and the sign-off's helper ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival``. The helper finds the reference register only when ``::clock_tree_built`` is set before the SDC is read. It then propagates the clocks. Without it the delays count from the ideal edge at the port, which is not how the block was signed off. The chip leaves ``::ktex_port_reference`` and ``::ktex_abstract`` unset. The first names the reference register for the project's flat timing, and the second leaves out the driving cells when the views are written (see "Views").
 
 Power
 -----
@@ -350,21 +350,21 @@ The bumps are 16 um pads in an array of ten rows, 35 for each rail. Each rail's 
      - mW
      - run
    * - ``ktex_pixel``, each
-     - 53.27
-     - R9
+     - 53.32
+     - R10
    * - ``ktex_top`` with its four partitions
-     - 255.35
-     - R9
+     - 255.75
+     - R10
    * - the top's own cells and the palette store (the total less four partitions)
-     - 42.27
-     - R9
+     - 42.47
+     - R10
    * - two blocks on the chip
-     - 510.7
-     - R9
+     - 511.5
+     - R10
 
 Power is an estimate. The activity comes from a gate-level run of the workload without cell delays, so glitch power is left out, and each macro counts with its Liberty power plus a set figure (5 mW for each 256x128, 2 mW for each 256x32).
 
-Static IR drop is at most 3% of the supply on each rail, shared as 2% for the top and 1% for the partition, because the drops of the levels add. The top's run loads each partition instance with the partition's own 53.27 mW. The drop ahead of the bumps (package and bumps) is not part of these figures, which assume ideal supplies.
+Static IR drop is at most 3% of the supply on each rail, shared as 2% for the top and 1% for the partition, because the drops of the levels add. The top's run loads each partition instance with the partition's own 53.32 mW. The drop ahead of the bumps (package and bumps) is not part of these figures, which assume ideal supplies.
 
 .. list-table::
    :header-rows: 1
@@ -376,21 +376,21 @@ Static IR drop is at most 3% of the supply on each rail, shared as 2% for the to
      - run
    * - ``ktex_top``
      - 2%
-     - 1.521% (9.58 mV)
-     - 1.771% (11.16 mV)
-     - R9
+     - 1.522% (9.59 mV)
+     - 1.773% (11.17 mV)
+     - R10
    * - ``ktex_pixel``
      - 1%
-     - 0.514% (3.24 mV)
-     - 0.773% (4.87 mV)
-     - R9
+     - 0.484% (3.05 mV)
+     - 0.778% (4.90 mV)
+     - R10
    * - sum
      - 3%
-     - 2.035%
-     - 2.544%
-     - R9, own check
+     - 2.006%
+     - 2.551%
+     - R10, own check
 
-The worst VDD point of the top lies at the store's clock delay buffers (24.327, 226.53) and the worst VSS point over ``u_pixel2`` (124.017, 46.737).
+In R10 the worst VDD point of the top lies at the store's clock delay buffers (``clkbuf_store_0_delay9``, at 24.327, 226.53) and the worst VSS point over ``u_pixel2`` (124.017, 46.737), as in R9.
 
 Scan
 ----
@@ -409,68 +409,97 @@ Every register is a scan flop on one of 20 chains, and every clock gate takes ``
      - top
      - 604
      - true
-     - R9, own check
+     - R10, own check
    * - 3
      - top
      - 605
      - inverted
-     - R9, own check
+     - R10, own check
    * - 4p+4, 4p+6
      - partition p
      - 476
      - true
-     - R9, own check
+     - R10, own check
    * - 4p+5, 4p+7
      - partition p
      - 477
      - inverted
-     - R9, own check
+     - R10, own check
 
-The chains hold 10,041 flops in all, and the longest takes 605 edges of ``tclk`` to fill. The scan shift check of R9 passed every chain of both final netlists.
+The chains hold 10,041 flops in all, and the longest takes 605 edges of ``tclk`` to fill. The scan shift check of R10 passed every chain of both final netlists, and each chain has the length and polarity that it had in R9.
 
 ``scan_en`` is held at 0 by case analysis in ``func`` and is not timed at ``sclk``, so it must stay low and steady while ``clk`` runs as ``sclk``. In ``shift`` it is an input on ``tclk`` with a maximum input delay of 2,000 ps (a fifth of the shift period, for its buffer tree to every scan flop and clock gate) and a minimum of 0. ``scan_in`` and ``scan_out`` have the same 2,000 ps budgets in ``shift``.
 
 Views
 -----
 
-R9 wrote a LEF abstract and one Liberty view per corner for the partition only, and the top was signed off on them. The top's own LEF and Liberty views are to be written for the first time by ``make handoff``. No run has produced them yet, so their content has not been measured. The partition's views are written by ``flow/abstract.tcl`` as follows.
+R10 wrote a LEF abstract and one Liberty view per corner for each level, with ``flow/abstract.tcl`` in one session per corner. The top was placed, routed and signed off on the partition's views, and its own views are new in R10. Both levels' views are written in the same way.
 
-- The LEF (``write_abstract_lef -bloat_occupied_layers``) is a block of 141.858 x 90.450 um with every occupied layer, M1 to M6 and the threshold-voltage layers, blocked over the whole core. Its 263 signal pins lie on M5 along the pin edge, and ``VDD`` and ``VSS`` are M6 straps across the full width.
-- Each Liberty view (``ktex_pixel_slow``, ``_typ``, ``_fast``) is written in a session with its corner alone loaded, from the ``func`` SDC read without driving cells, because ``write_timing_model`` counts the clock driver into every arc. Its delay arcs are nominal, and the top derates them like any cell's.
-- The setup and hold value of each of the 216 timed inputs is measured in the view's own session with the derates in, from an input delay of 0 and without uncertainty, and written over the model's value. Without this the hold values were 13 to 17 ps short at FF and 21 to 26 ps at SS.
+- The LEF (``write_abstract_lef -bloat_occupied_layers``) is written in the SS session. It gives the level's outline, blocks every occupied layer over the whole core and carries the signal pins and the supply pins.
+- Each Liberty view (``<level>_slow``, ``_typ``, ``_fast``) is written in a session with its corner alone loaded, from the ``func`` SDC read without driving cells, because ``write_timing_model`` counts the clock driver into every arc. Its delay arcs are nominal, and the level above derates them like any cell's.
+- The setup and hold value of each timed input is measured in the view's own session with the derates in, from an input delay of 0 and without uncertainty, and written over the model's value. Without this the partition's hold values were 13 to 17 ps short at FF and 21 to 26 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content (R10)
+     - ``ktex_pixel``
+     - ``ktex_top``
+   * - LEF outline
+     - 141.858 x 90.450 um
+     - 359.856 x 228.150 um
+   * - layers blocked
+     - M1 to M6 and the threshold-voltage layers
+     - M1 to M9 and the threshold-voltage layers, over the full width and y = 1.057 to 227.093 um
+   * - signal pins
+     - 263 on M5 along the pin edge
+     - 911, 506 on M4 and 405 on M6, as in "Pins"
+   * - supply pins
+     - ``VDD`` and ``VSS`` as M6 straps across the full width
+     - ``VDD`` (64) and ``VSS`` (63) as M9 straps over the core
+   * - inputs with setup and hold
+     - 216
+     - 716
+   * - outputs with clock-to-output arcs
+     - 45
+     - 161 (``east_valid`` and ``east_data``)
 
 The views leave out the following.
 
 - Transition dependence of the checks. Setup and hold are scalar values, and output arcs depend on load only. Flat timing read paths into a partition's inputs up to 4.1 ps worse than the views (trial X15), so the top's ECO rounds repair hold to 6 ps and flat timing checks the result.
-- ``scan_en``. The views are written in ``func``, where ``scan_en`` is held at 0, so it has no check in them. Its shift-mode timing inside the partitions rests on the partition's own sign-off in ``shift`` and on flat timing.
+- ``scan_en`` and the scan outputs. The views are written in ``func``, where ``scan_en`` is held at 0, so ``scan_en`` has no check in either level's view and the top's 20 ``scan_out`` bits have no arc. Shift-mode timing rests on each level's sign-off in ``shift`` and on flat timing.
+- Twelve bits of ``west_data`` (661 to 663, 669 to 671, 677 to 679 and 685 to 687). No cell of R10's top netlist reads them, so the top's view gives them no load and no check.
+- The port drivers. The chip's own drivers and loads time the arcs instead of the SDC's ``BUFx4`` and 10 fF.
+- The clock insertion delay. The top's clock-tree-path values do not describe its tree. At SS the view gives 273.7 ps (rise) as the minimum and 138.4 ps as the maximum, so the chip takes the insertion delay and mean arrival from "Clock", never from the view.
 - Power. The views carry none, and the top's power and IR runs use the partition's own sign-off figure instead.
-- Separate RC corners. The views are written from the flow's extraction at every corner, and sign-off extracts SS and FF with one set of RC rules (46.88 pF of wire at both corners for the top, 21.50 pF for the partition, R9).
+- Separate RC corners. The views are written from the flow's extraction at every corner, and sign-off extracts SS and FF with one set of RC rules. In R10 its SS and FF extractions are the same file, with 48.60 pF of wire for the top and 22.10 pF for the partition.
 
 The SRAMs' Liberty views are typical-only (``tt_1.0_25.0``) and are derated 1.144 late and 0.90 early at every corner. The following therefore rest on them and are estimates:
 
 - setup and hold of every path into or out of the 36 macros, at every corner, including the partition's read stage and the store's write path,
-- the partition's Liberty views, whose arcs pass through the palette buffers,
+- both levels' Liberty views, whose arcs pass through the palette buffers and the store,
 - the store lead's 60 ps, which is set by the store macros' 50 ps hold,
 - power and IR drop at both levels.
 
 Hand-off
 --------
 
-``make handoff`` will collect the views of each level under ``build/handoff/<level>/``:
+``make handoff`` (also ``make views``) runs after ``make signoff`` and collects the views of each level under ``build/handoff/<level>/``. It builds nothing. Each folder holds 14 files:
 
-- the routed database and GDS,
-- the LEF abstract and one Liberty view per corner,
-- the final netlist and one SPEF per corner,
-- the SDC of each mode with the generated automotive set-up,
-- the clock-routing report,
-- a manifest of the files.
+- the routed database, the GDS and the final netlist,
+- the LEF abstract and the Liberty views at SS, TT and FF,
+- one SPEF per corner, from sign-off's extraction at SS and FF and from the flow's own at TT,
+- the SDC of both modes, with the automotive set-up that they source kept at ``build/automotive/<level>.tcl`` inside the folder,
+- the level's clock-routing report.
 
-Until that target exists, ``make views`` collects a subset, as in R9: the GDS, the netlist, the flow's own extraction as a single SPEF, both SDCs and the automotive set-up of each level, and the partition's LEF and Liberty views.
+Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the stage that made it and the checkout's commit, which is marked ``-dirty`` when the checkout has changes. The top's manifest also names the four partition views that the top was built on, with their checksums. The target first removes both old folders and checks every input. It fails with the file named, and hands nothing over, when a view is missing or empty, when a view, report or extraction is older than its level's final database, or when the top's database, LEF or Liberty view is older than a partition view. The hand-off SDC sources ``/opt/signoff/sdc.tcl``, so a reader of it needs the installed ``signoff`` command.
+
+R10 made every file that the target collects, and the target's input checks, run alone on R10's files, found no problem. R10's hand-off folders themselves were not collected, so no manifest of R10 exists yet.
 
 Open items
 ----------
 
-Every item still open in ``signoff/pending`` concerns the clock. None of them stops sign-off, and the next release run is expected to change the figures.
+The two items still open in ``signoff/pending`` concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks, so ``make signoff`` ended R10 with exit status 2. The partition's clock routing (0 of 2,869 trunk segments outside their cells) and the top's clock transition, which were open after R9, closed in R10.
 
 .. list-table::
    :header-rows: 1
@@ -478,15 +507,9 @@ Every item still open in ``signoff/pending`` concerns the clock. None of them st
    * - item
      - figure
      - run
-   * - ``clock_routing_ktex_pixel``
-     - 634 of 2,484 clock trunk segments lie on M2 to M4 outside a connected cell's footprint. Since 09b60fb the trunks are routed first with the lower layers closed outside their own cells, and a release attempt there read 0 of 2,869 but failed sign-off's routing check on 8 M4 corner-spacing violations.
-     - R9, X18
    * - ``clock_routing_ktex_top``
-     - 1,415 of 4,010 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (1,501 of 4,212 in X17). The partition's trunk pass did not converge at the top. The ``clk`` port lies on M4, below the trunk layers, so its layer may change in a later release.
-     - R9, X17, X18
-   * - ``clock_transition_ktex_top``
-     - 19 tree pins over 60 ps at SS (9 at TT, 6 at FF), worst 75.8 ps. Since fc067a4 the three long roots are cut and driven harder, and trial X17 read 50.3 ps at SS with no pin over 60 ps at any corner. No release run of that commit has been made.
-     - R9, X17
+     - 1,427 of 4,065 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R9 1,415 of 4,010), because the top routes its trunks with the other nets. In trial X26 the partition's trunk pass, with wider openings, frames and trunk cells moved to free landings, ended at 4 violations at the top, but the full route on the held trunks did not converge. The ``clk`` port lies on M4, below the trunk layers, so its layer may change in a later release.
+     - R10, X26
    * - ``clock_skew_insertion``
-     - the top's registers spread 50.2 ps against 30 ps, the store macros lead by 32.3 to 35.5 ps against 60 ps within 6 ps, and the insertion delay is 416.1 ps against 350 ps, all at SS. Each partition's own skew is 26.7 ps.
-     - R9, own check
+     - the top's 2,417 registers spread 60.0 ps against 30 ps (R9 50.2 ps), the store macros lead the top's mean by 27.5 to 32.2 ps against 60 ps within 6 ps, and the insertion delay is 415.8 ps against 350 ps, all at SS. Each partition's own skew is 28.8 ps, within its 30 ps.
+     - R10, own check
