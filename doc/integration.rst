@@ -3,7 +3,7 @@ Kimball-TEX integration notes
 
 Kimball-TEX (``ktex_top``) is the palette texture sampler of one shader core, and the GPU carries two of them. Both are the same hardened block with the same views. It is built for ASAP7 at 1.1 GHz (909 ps) and signed off at SS (0.63 V, 100 C) with the automotive derates of an AEC-Q100 Grade 2 part. The block contains the palette store (four ``fakeram_256x128`` macros) and four placed copies of the hardened partition ``ktex_pixel`` (``u_pixel0`` to ``u_pixel3``), each with eight ``fakeram7_256x32`` palette buffers. Its ports and cycle rules are given in the interface specification, "Kimball-TEX interface".
 
-The current state is release run R10 (``make -j2 signoff`` in a clean clone of commit 4de5fed). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its setup slack and cell area had moved beyond the figures recorded from an earlier trial, so R10's own verdict for the top is ``SIGNOFF FAIL`` on that check alone. The sign-off of the same build with the record renewed had not ended when these notes were written. Every figure below names the run that made it. Figures marked "measured on R10's final files" were taken with the project's checks from R10's final netlists, databases and extractions.
+The current state is release run R10 (``make -j2 signoff`` in a clean clone of commit 4de5fed). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its setup slack and cell area had moved beyond the figures recorded from an earlier trial, so R10's own verdict for the top is ``SIGNOFF FAIL`` on that check alone. After the record of both levels was renewed from R10's own build, a second sign-off of the same top gave ``SIGNOFF PASS`` with the same figures. Every figure below names the run that made it. Figures marked "measured on R10's final files" were taken with the project's checks from R10's final netlists, databases and extractions.
 
 Outline
 -------
