@@ -494,7 +494,7 @@ Hand-off
 
 Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the stage that made it and the checkout's commit, which is marked ``-dirty`` when the checkout has changes. The top's manifest also names the four partition views that the top was built on, with their checksums. The target first removes both old folders and checks every input. It fails with the file named, and hands nothing over, when a view is missing or empty, when a view, report or extraction is older than its level's final database, or when the top's database, LEF or Liberty view is older than a partition view. The hand-off SDC sources ``/opt/signoff/sdc.tcl``, so a reader of it needs the installed ``signoff`` command.
 
-R10 made every file that the target collects, and the target's input checks, run alone on R10's files, found no problem. R10's hand-off folders themselves were not collected, so no manifest of R10 exists yet.
+``make handoff`` in R10's checkout, after the run, collected 14 files for the partition and 18 for the top (four of them rows that point to the partition's views), each manifest with the commit 4de5fed and no ``-dirty`` mark.
 
 Open items
 ----------
