@@ -333,7 +333,7 @@ The lead is a designed offset, set by hold at SS for a register whose output is 
    * - least lead
      - 54.2
 
-The register's clock-to-output about covers the split, so the lead itself carries the hold and its uncertainty, 58 ps, rounded up to 60 ps. Below 54.2 ps such a register misses hold, which sets the tolerance at 6 ps. We hold the lead within 6 ps above the value too, although setup leaves far more room, because a larger lead only spends write-path slack and moves the macros' read data earlier. At a lead of 66 ps the write path keeps 661 ps of derated logic and wire after the 909 ps period, the 27 ps setup uncertainty, the macro's 50 ps setup, the register's clock-to-output (61.1 ps late) and the macro clock's early/late split (48.2 ps, less 4.5 shared), and R9's longest write path took 445 ps. At FF the lead shrinks with the tree to about 40 ps, and hold there rests on the logic ahead of ``wd_in``, which the flat hold check times. In R9 the store's pins led by 32.3 to 35.5 ps after routing, against 63.5 to 66.7 ps when the tree was built on placement estimates, so the lead missed its target.
+The register's clock-to-output about covers the split, so the lead itself carries the hold and its uncertainty, 58 ps, rounded up to 60 ps. Below 54.2 ps such a register misses hold, which sets the tolerance at 6 ps. We hold the lead within 6 ps above the value too, although setup leaves far more room, because a larger lead only spends write-path slack and moves the macros' read data earlier. At a lead of 66 ps the write path keeps 661 ps of derated logic and wire after the 909 ps period, the 27 ps setup uncertainty, the macro's 50 ps setup, the register's clock-to-output (61.1 ps late) and the macro clock's early/late split (48.2 ps, less 4.5 shared), and R9's longest write path took 445 ps. At FF the lead shrinks with the tree to about 40 ps, and hold there rests on the logic ahead of ``wd_in``, which the flat hold check times. In R9 the store's pins led by 32.3 to 35.5 ps after routing, against 63.5 to 66.7 ps when the tree was built on placement estimates, so the lead missed its target. R10 repeated it (27.5 to 32.2 ps). The tree stage sets the lead on placement parasitics, and its mean of the top's registers read 35.7 ps above the flat sign-off mean in both R9 and R10, while its estimate of each store pin read only 1.1 to 4.6 ps above the pin's sign-off arrival and each delay chain stopped 1.5 to 6.7 ps short of its target. The store branch therefore aims 28 ps further ahead than the lead (``store_lead_correlation`` in ``flow/ktex_top/settings.tcl``), which on R10's figures puts the four pins at 55.5 to 60.2 ps. The correction rests on two runs of one flow. It is a correlation, not a measurement of the final tree, so the flat check still decides, and a change to the top's tree or its routing can move it.
 
 At the top the builder's clusters follow an H-tree, which splits a line of registers along one axis only. The east output registers stand in rows along the east edge, and their leaves reached 190 um and 104 ps at SS (run R4). After the tree is built, a leaf whose pins span more than 50 um (half perimeter) is therefore cut in halves along its longer side until each part fits, and each part gets a copy of the leaf buffer on the same input net. A net that feeds leaf buffers and is itself driven by a buffer is cut the same way at 80 um. No level is added, so the tree stays balanced. Nets higher up are not cut, because a part's wire moves to the net above: cut everywhere, the mean latency rose by 79 ps, and the copies on a clock gate's output took it to 368 ps (run X7).
 

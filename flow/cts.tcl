@@ -432,7 +432,7 @@ if {$level eq "ktex_top"} {
         $partition_delay $mean $clock_delay_buffer
     foreach pin $store_pins {
         delay_branch $block [[[[$pin getNet] getFirstOutput] getInst] getName] [list "[[$pin getInst] getName]/clk"] \
-            0.0 [expr {$mean - $store_clock_lead}] $clock_delay_buffer
+            0.0 [expr {$mean - $store_clock_lead - $store_lead_correlation}] $clock_delay_buffer
     }
     read_constraints
     estimate_parasitics -placement

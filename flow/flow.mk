@@ -42,11 +42,12 @@ ktex_stage = cd $(KTEX_ROOT) && mkdir -p $(KTEX_BUILD)/$(1)/logs && \
 	openroad -no_init -no_splash -exit -threads $(KTEX_THREADS) \
 	  -log $(KTEX_BUILD)/$(1)/logs/$(2).log $(3)
 
-# A round whose router stopped on a pin without access exits with 3 and runs again, up to four
-# times, with that pin's net rerouted (flow/eco.tcl). Each stopped attempt keeps its log.
+# A round whose router stopped on a pin without access exits with 3 and runs again, up to eight
+# times, with that pin's net rerouted (flow/eco.tcl). Each stopped attempt keeps its log. R10's
+# first top round needed four attempts, the most that the loop then allowed.
 # A round that ends with pins over the slew limit leaves 8_eco_swap.txt, and its late swap then
 # runs in a session of its own (flow/eco_swap.tcl).
-ktex_eco_round = for attempt in 1 2 3 4; do \
+ktex_eco_round = for attempt in 1 2 3 4 5 6 7 8; do \
 	  ( $(call ktex_stage,$(1),8_eco_$(2),flow/eco.tcl,KTEX_CORNER="SS FF" KTEX_ECO_ROUND=$(2)) ); status=$$?; \
 	  [ $$status -eq 3 ] || break; \
 	  cp $(KTEX_BUILD)/$(1)/logs/8_eco_$(2).log $(KTEX_BUILD)/$(1)/logs/8_eco_$(2)_attempt$$attempt.log; \

@@ -3,7 +3,11 @@ read_db $build/$level/3_pdn.odb
 read_constraints
 
 # ROUTING LAYERS
-set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_leaf_layers -]
+# Before the tree the clock is one net. At the top it reaches the partitions' clock pins on M6, so
+# there it may use the layers up to the trunk's upper one.
+set placement_clock_layers [join $::ktex_clock_leaf_layers -]
+if {$level eq "ktex_top"} { set placement_clock_layers M2-[lindex $::ktex_clock_trunk_layers end] }
+set_routing_layers -signal M2-$top_routing_layer -clock $placement_clock_layers
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
 # FIRST PASS

@@ -65,6 +65,8 @@ puts "place: SLVT [dict get $vt_counts SLVT] of $cells cells"
 # CONGESTION
 # A trial global route after the database is written, for its overflow only. The router writes
 # the congestion report file only where some edge overflows.
-set_routing_layers -signal M2-$top_routing_layer -clock [join $::ktex_clock_leaf_layers -]
+set placement_clock_layers [join $::ktex_clock_leaf_layers -]
+if {$level eq "ktex_top"} { set placement_clock_layers M2-[lindex $::ktex_clock_trunk_layers end] }
+set_routing_layers -signal M2-$top_routing_layer -clock $placement_clock_layers
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 global_route -allow_congestion -verbose -congestion_report_file $reports/5_place_congestion.rpt

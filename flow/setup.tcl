@@ -54,8 +54,8 @@ proc read_constraints {{mode func}} {
 }
 
 # CLOCK TRUNK NETS
-# A trunk net is a clock net whose loads are all clock buffers, inverters or clock gates, found
-# from the clk port down through the tree.
+# A trunk net is a clock net whose loads are all clock buffers, inverters, clock gates or partition
+# clock pins, found from the clk port down through the tree.
 proc clock_trunk_nets {} {
     set block [ord::get_db_block]
     set pending [list [[$block findBTerm clk] getNet]]
@@ -69,6 +69,8 @@ proc clock_trunk_nets {} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            # A partition's clock pin ends a trunk at the top: it lies on M6, a trunk layer of both levels.
+            if {[[$inst getMaster] getName] eq "ktex_pixel" && [[$iterm getMTerm] getName] eq "clk"} continue
             set output ""
             foreach {pattern pin} {BUF* Y INV* Y HB* Y ICG* GCLK} {
                 if {[string match $pattern [[$inst getMaster] getName]]} { set output [$inst findITerm $pin] }

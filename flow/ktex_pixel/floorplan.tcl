@@ -136,12 +136,19 @@ foreach pair $pairs {
 
 # PINS
 # Pins sit on the spine edge (south here, north once mirrored at the top) in three groups, west to east.
-set pixel_pins [get_ports {clk rst_n scan_en scan_in[*] pix_valid pix_commit pix_data[*]}]
+set pixel_pins [get_ports {rst_n scan_en scan_in[*] pix_valid pix_commit pix_data[*]}]
 set palette_pins [get_ports {pal_valid pal_addr[*] pal_data[*] pal_format[*]}]
 set result_pins [get_ports {res_valid res_data[*] scan_out[*]}]
 set_io_pin_constraint -pin_names $pixel_pins -region "bottom:[expr {$margin + 2}]-[expr {$margin + 0.42 * $width}]"
 set_io_pin_constraint -pin_names $palette_pins -region "bottom:[expr {$margin + 0.46 * $width}]-[expr {$margin + 0.62 * $width}]"
 set_io_pin_constraint -pin_names $result_pins -region "bottom:[expr {$margin + 0.70 * $width}]-[expr {$margin + $width - 2}]"
+# The clock pin lies on M6, a trunk layer of both levels, 2 um along the edge and two M6 tracks
+# deep, so that the top's trunk lands on it from M7 inside the pin and the partition's own trunk
+# leaves it on M6. On M5 the top could reach it only on M5 outside the pin's shape, since the
+# partition's view obstructs M5 and M6 over the whole outline (trial X26). It is placed first, at
+# the west end of the edge ahead of the pixel group, and place_pins keeps the other pins clear of it.
+place_pin -pin_name clk -layer M6 -pin_size {2.0 0.128} \
+    -location [list [expr {$margin + 1.0}] 0.064]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
 
 # TAPS

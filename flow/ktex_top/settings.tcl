@@ -42,6 +42,13 @@ set clock_delay_buffer BUFx2_ASAP7_75t_SL
 # The store's clock pins lead the registers by this much at SS (ps), about 40 ps at FF, against
 # the macros' 50 ps input hold.
 set store_clock_lead 60.0
+# The tree stage sets the lead on placement parasitics. Its mean of the top's registers read
+# 35.7 ps above the flat sign-off mean in both R9 and R10 (381.7 against 346.0 ps, 379.7 against
+# 344.0 ps), its store pins read 1.1 to 4.6 ps above theirs, and each chain stopped 1.5 to 6.7 ps
+# short of its target, so the leads came out at 27.5 to 35.6 ps against 60. The branch therefore
+# aims this much further ahead (ps). On R10's figures its four pins would then lead by 55.5 to
+# 60.2 ps, and on R9's its u_store3 by 63.6 ps.
+set store_lead_correlation 28.0
 set clock_skew_target 20e-12
 set delay_buffer_step 20e-12
 set hold_margin 10
