@@ -291,7 +291,7 @@ Plain channels between the partitions and the strips are at most 12 um wide.
 Clocks
 ------
 
-The top's clock enters on the west edge at the spine. Its trunk runs on M6 along the spine and on M7 to the partitions and the top's register groups. A partition's trunk runs on M5 and M6 from its pin to the leaf buffers. Leaf nets, from the last buffer or clock gate to the registers and macros, use the lower layers. The macros hang on the register tree. A partition's SRAM clock pins lie at the top of the pin channels, 40 um above the last full row, so four short rows there hold each SRAM's clock buffer beside its pin, and the eight buffers hang in two groups below one branch buffer. Targets at SS:
+The top's clock enters on the west edge at the spine, on an M4 port. Its trunk runs on M6 along the spine and on M7 to the partitions and the top's register groups. Each partition's ``clk`` pin lies on M6, 2.0 by 0.128 um at the west end of its pin edge, so that the top's trunk lands on it from M7 inside the pin's shape; on M5, as before commit ff9be43, the partition's view, which obstructs M5 and M6 over the whole outline, left the top only M5 outside the pin (trial X26). A partition's trunk runs on M5 and M6 from its pin to the leaf buffers. The top's port stays on M4, where no stack from the trunk layer fits inside its shape: moved to M6 in ff9be43, it stopped release run R11's first ECO round with ``DRT-0206`` on ``clk``. Leaf nets, from the last buffer or clock gate to the registers and macros, use the lower layers. The macros hang on the register tree. A partition's SRAM clock pins lie at the top of the pin channels, 40 um above the last full row, so four short rows there hold each SRAM's clock buffer beside its pin, and the eight buffers hang in two groups below one branch buffer. Targets at SS:
 
 .. list-table::
    :header-rows: 1

@@ -644,3 +644,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,788 (5.3% SLVT)
      - ``r10_release.rst``
+   * - A2
+     - ktex_top
+     - R10's final files (4de5fed), read only
+     - skew analysis: registers under one leaf buffer spread by at most 6.1 ps, the 190 leaf groups' means by 59.7 ps (316.9 to 376.6 ps), the earliest below ``clonenet_1_u_west.quad_clk``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``a2_top_skew.rst``
+   * - X27
+     - ktex_top, ktex_pixel
+     - ff9be43 with ``KTEX_TRUNK_FIRST=1``, R10's synthesis and partition timing views, eight threads a stage (partition six)
+     - partition with its clk pin on M6 to the repair route: ``clock_routing`` 0 exceptions, 0 DRC; top trunk pass 17 violations, strays pass ``clock_routing`` 14 exceptions in 6,015 segments, all on store delay chains (clk and partition clock nets 0); full route stopped after eleven passes at 238 violations, 236 of them in the south-west store corner
+     - +9.8 (top, clock tree stage)
+     - 0
+     - +7.8 (top, clock tree stage)
+     - 0 at global route
+     - 238 (stopped)
+     - 14,454 (top, clock tree stage)
+     - ``x27_top_clock_pins.rst``

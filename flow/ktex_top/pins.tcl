@@ -42,13 +42,3 @@ set_io_pin_constraint -pin_names [concat [get_ports {west_valid west_type[*] sca
     -region "left:$spine_low-$spine_high"
 set_io_pin_constraint -pin_names [get_ports {east_valid east_data[*] scan_out[*]}] -region "right:*"
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 0.096
-
-# The clock port lies on M6, the top's lower trunk layer, between two pairs of the core's M6 straps
-# (0.513 um above each 5.4 um step of the core, 0.672 um tall), so that the trunk leaves it on M6.
-# On M4, a port 0.084 by 0.024 um, neither a VIA45's M5 enclosure nor the M5 up to an M6 track fits
-# inside the port's shape (trial X26).
-set clk_box [lindex [[lindex [[$pin_block findBTerm clk] getBPins] 0] getBoxes] 0]
-set core_low [expr {[[$pin_block getCoreArea] yMin] / 1000.0}]
-set step [expr {round((([$clk_box yMin] + [$clk_box yMax]) / 2000.0 - $core_low - 3.549) / 5.4)}]
-place_pin -pin_name clk -layer M6 -pin_size {0.384 0.064} -force_to_die_boundary \
-    -location [list 0.192 [expr {$core_low + 3.549 + 5.4 * $step}]]
