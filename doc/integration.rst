@@ -3,7 +3,7 @@ Kimball-TEX integration notes
 
 Kimball-TEX (``ktex_top``) is the palette texture sampler of one shader core, and the GPU carries two of them. Both are the same hardened block with the same views. It is built for ASAP7 at 1.1 GHz (909 ps) and signed off at SS (0.63 V, 100 C) with the automotive derates of an AEC-Q100 Grade 2 part. The block contains the palette store (four ``fakeram_256x128`` macros) and four placed copies of the hardened partition ``ktex_pixel`` (``u_pixel0`` to ``u_pixel3``), each with eight ``fakeram7_256x32`` palette buffers. Its ports and cycle rules are given in the interface specification, "Kimball-TEX interface".
 
-The current state is release run R10 (``make -j2 signoff`` in a clean clone of commit 4de5fed). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its setup slack and cell area had moved beyond the figures recorded from an earlier trial, so R10's own verdict for the top is ``SIGNOFF FAIL`` on that check alone. After the record of both levels was renewed from R10's own build, a second sign-off of the same top gave ``SIGNOFF PASS`` with the same figures. Every figure below names the run that made it. Figures marked "measured on R10's final files" were taken with the project's checks from R10's final netlists, databases and extractions.
+The current state is release run R10 (``make -j2 signoff`` in a clean clone of commit 4de5fed). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its setup slack and cell area had moved beyond the figures recorded from an earlier trial, so R10's own verdict for the top is ``SIGNOFF FAIL`` on that check alone. After the record of both levels was renewed from R10's own build, a second sign-off of the same top gave ``SIGNOFF PASS`` with the same figures. Release run R11 (commit ff9be43) signed off the partition again, with its ``clk`` pin moved to M6, but stopped in the top's first ECO round (runs/r11_release.rst), so the top's figures here stay R10's. Every figure below names the run that made it. Figures marked "measured on R10's final files" were taken with the project's checks from R10's final netlists, databases and extractions.
 
 Outline
 -------
@@ -452,7 +452,7 @@ R10 wrote a LEF abstract and one Liberty view per corner for each level, with ``
      - M1 to M6 and the threshold-voltage layers
      - M1 to M9 and the threshold-voltage layers, over the full width and y = 1.057 to 227.093 um
    * - signal pins
-     - 263 on M5 along the pin edge
+     - 263 along the pin edge: 262 on M5 and, since ff9be43, ``clk`` on M6 (2.0 x 0.128 um at x = 1.08 to 3.08 um, R11); in R10 ``clk`` was on M5 too
      - 911, 506 on M4 and 405 on M6, as in "Pins"
    * - supply pins
      - ``VDD`` and ``VSS`` as M6 straps across the full width
@@ -508,8 +508,8 @@ The two items still open in ``signoff/pending`` concern the top's clock. Neither
      - figure
      - run
    * - ``clock_routing_ktex_top``
-     - 1,427 of 4,065 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R9 1,415 of 4,010), because the top routes its trunks with the other nets. In trial X26 the partition's trunk pass, with wider openings, frames and trunk cells moved to free landings, ended at 4 violations at the top, but the full route on the held trunks did not converge. The ``clk`` port lies on M4, below the trunk layers, so its layer may change in a later release.
-     - R10, X26
+     - 1,427 of 4,065 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R9 1,415 of 4,010), because the top routes its trunks with the other nets. Three attempts at routing them first have missed (X18, X26, X27). In X27, with the partition's clock pin on M6, the trunk pass left 14 exceptions, all on the store's delay chains, whose buffers stand bunched beside the store macros, and the full route stalled in the same corner. The ``clk`` port lies on M4, below the trunk layers; on M6 it stopped release run R11's first ECO round.
+     - R10, X27, R11
    * - ``clock_skew_insertion``
-     - the top's 2,417 registers spread 60.0 ps against 30 ps (R9 50.2 ps), the store macros lead the top's mean by 27.5 to 32.2 ps against 60 ps within 6 ps, and the insertion delay is 415.8 ps against 350 ps, all at SS. Each partition's own skew is 28.8 ps, within its 30 ps.
-     - R10, own check
+     - the top's 2,417 registers spread 60.0 ps against 30 ps (R9 50.2 ps), between the tree's branches rather than inside its leaves (A2), the store macros lead the top's mean by 27.5 to 32.2 ps against 60 ps within 6 ps, and the insertion delay is 415.8 ps against 350 ps, all at SS. Each partition's own skew is 28.8 ps, within its 30 ps. Since ff9be43 the store branch aims 28 ps past the lead, which no routed top has measured yet.
+     - R10, own check; A2

@@ -666,3 +666,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 238 (stopped)
      - 14,454 (top, clock tree stage)
      - ``x27_top_clock_pins.rst``
+   * - R11 (partition)
+     - ktex_pixel
+     - ff9be43, ``make -j2 signoff`` in a clean clone, eight threads a stage
+     - synthesis to ``SIGNOFF PASS`` with the clk pin on M6, ``record`` passing against R10's figures; own checks not run, since make stopped at the top
+     - +16.1
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - not read
+     - ``r11_release.rst``
+   * - R11 (top)
+     - ktex_top
+     - ff9be43, same run
+     - route converged (0 markers after the repair route); first ECO round stopped with ``DRT-0206`` on ``clk`` rerouted from its M6 port, so no sign-off of the top
+     - +34.0 (route stage, flow's extraction)
+     - 0
+     - -33.6 (route stage, before ECO)
+     - none
+     - 0 after the repair route
+     - 14,101 (clock tree stage)
+     - ``r11_release.rst``

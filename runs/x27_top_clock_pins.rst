@@ -30,7 +30,7 @@ Change: both clock pins on M6
 -----------------------------
 
 - ``flow/ktex_pixel/floorplan.tcl``: the partition's ``clk`` is placed first, on M6, 2.0 x 0.128 um at the west end of the pin edge (x = 1.08 to 3.08 um), and ``place_pins`` places the other 262 pins clear of it. M6 is a trunk layer of both levels. At the top the trunk reaches the pin from M7 by a ``VIA67`` inside the pin's shape; on M5 it could reach it only on M5 outside the pin's shape, since the partition's view obstructs M5 and M6 over its whole outline.
-- ``flow/ktex_top/pins.tcl``: the top's ``clk`` moves to M6, 0.384 x 0.064 um on the west edge, between two pairs of the core's M6 straps. On M4 (0.084 x 0.024 um) no stack to an M6 track fit inside the port.
+- ``flow/ktex_top/pins.tcl``: the top's ``clk`` moves to M6, 0.384 x 0.064 um on the west edge, between two pairs of the core's M6 straps. On M4 (0.084 x 0.024 um) no stack to an M6 track fit inside the port. Release run R11 then stopped in the top's first ECO round with ``DRT-0206`` on ``clk`` rerouted from that port (runs/r11_release.rst), and commit 4cdc796 puts the port back on M4; the partition's pin stays on M6.
 - ``flow/setup.tcl``: a partition's clock pin ends a trunk net, so the trunk pass routes the two partition clock nets.
 - ``flow/global_place.tcl`` and ``flow/place.tcl``: at the top the clock may use M2 to M7 in placement's trial routes, since the global router stops on a pin above the clock's top layer (``GRT-0029`` on ``u_pixel3/clk`` with M2-M5).
 
@@ -93,7 +93,7 @@ That box holds 1,487 cells (182 um2 of its 800 um2) and 88 trunk clearances.
 Cause
 -----
 
-The store's delay chains are not spread along the wire from the port buffer, as the plan intends. ``repair_clock_nets`` buffers that wire before the chains are built, so each chain's source is the last repeater beside the store, and ``spread_chain`` lines the buffers up between that repeater and the store's buffer. On X27's database all 11 to 13 cells of each chain (``clkbuf_store_N`` and its ``_delay`` buffers) lie within 2 um of each other in the core's first or last three rows, at x = 24.2 to 31.1 um, in the channel between the store macros of each corner. Forty-nine trunk cells in four such clusters leave two free landings to too few of them: the 11 cells that ``move_trunk_cells`` could not place are all chain cells (for example ``clkbuf_store_2_delay7`` and ``clkbuf_store_3``). Their six-site padding and free rows crowd the store's registers beside them, the nets between the clustered cells carry all 14 exceptions of the strays database, and the full route stalled in the same corner. R10's route, with no padding or clearances, met no such corner. The partition clock pins and the ``clk`` port, the other cause that X26 left, are settled by the pins on M6.
+The store's delay chains are not spread along the wire from the port buffer, as the plan intends. ``repair_clock_nets`` buffers that wire before the chains are built, so each chain's source is the last repeater beside the store, and ``spread_chain`` lines the buffers up between that repeater and the store's buffer. On X27's database all 11 to 13 cells of each chain (``clkbuf_store_N`` and its ``_delay`` buffers) lie within 2 um of each other in the core's first or last three rows, at x = 24.2 to 31.1 um, in the channel between the store macros of each corner. Forty-nine trunk cells in four such clusters leave two free landings to too few of them: the 11 cells that ``move_trunk_cells`` could not place are all chain cells (for example ``clkbuf_store_2_delay7`` and ``clkbuf_store_3``). Their six-site padding and free rows crowd the store's registers beside them, the nets between the clustered cells carry all 14 exceptions of the strays database, and the full route stalled in the same corner. R10's route, with no padding or clearances, met no such corner. The partition clock pins, the other cause that X26 left, are settled by the partition's pin on M6. The ``clk`` port is not: on M6 it stopped R11's ECO round, and on M4 it leaves its three exceptions.
 
 What is open
 ------------
