@@ -38,7 +38,7 @@ The router's last lines::
    [ERROR DRT-0206] checkConnectivity error.
    Error: eco.tcl, 261 DRT-0206
 
-The round had rerouted ``clk`` from its new M6 port (0.384 by 0.064 um at y = 123.54 um) up to M7 and down through M6 to M1 at the port buffer, and every object of that route was reported as not reached. ``flow/eco.tcl`` retries only ``DRT-1231``, so the error ended the round. The main route and the repair route had routed the same net from the same port without a marker. Why the round's router could not connect it was not traced. R9 and R10 passed their ECO rounds with the port on M4, and so commit 4cdc796 puts it back there. The partition's pin stays on M6: the partition signed off with it, and the top's route reached the four partition pins with 0 markers.
+The round had rerouted ``clk`` from its new M6 port (0.384 by 0.064 um at y = 123.54 um) up to M7 and down through M6 to M1 at the port buffer, and every object of that route was reported as not reached. ``flow/eco.tcl`` retries only ``DRT-1231``, so the error ended the round. The main route and the repair route had routed the same net from the same port without a marker. A replay of the round on R11's route database, in a session of its own with a line added to print the net's pins, stopped the same way after the same passes (2,057, 241 and 210 violations), and showed that the round had not chosen ``clk`` for rerouting: its two pins (the port and ``clkbuf_port16457/A`` at (1.188, 123.660) um) had not moved, so the router tore the net up by itself, near the violations it was repairing, and could not connect it again. Why it could not was not traced. R9 and R10 passed their ECO rounds with the port on M4, and so commit 4cdc796 puts it back there. The partition's pin stays on M6: the partition signed off with it, and the top's route reached the four partition pins with 0 markers.
 
 Partition figures
 -----------------
