@@ -688,3 +688,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 after the repair route
      - 14,101 (clock tree stage)
      - ``r11_release.rst``
+   * - X28
+     - ktex_top
+     - 4cdc796, ``make -j2 signoff`` in a clone whose build held R11's partition and top synthesis, eight threads a stage
+     - floorplan to sign-off: every check passes but ``record`` (cell area, setup and wire all better than R10's by more than 2%); ECO round 1 in three attempts against DRT-1231; own checks: flat timing, scan, reset, layout targets and IR sum pass, top clock transition fails (65.5 ps at SS, 8 pins over), clock routing 1,564 of 4,106, store lead 62.6 to 66.5 ps (two pins 0.5 ps over), skew 68.2 ps, insertion 423.2 ps
+     - +43.9
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - not read
+     - ``x28_top_port_m4.rst``

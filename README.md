@@ -4,7 +4,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: the partition is signed off in release runs R10 and R11; the top passes every sign-off check of R10 but the record, and the design is not signed off, because the top's clock routing and the clock targets stay open.** Release run R10 (`make -j2 signoff` from a clean clone of 4de5fed, untouched to its end, runs/r10_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` in both modes, and `SIGNOFF FAIL` for the top `ktex_top` on the `record` check alone: its setup slack (+8.6 ps) and cell area moved beyond 2% of the figures recorded from trial X17, which had built the top's new clock tree on an older placement. The record of both levels was then renewed from R10's build (`signoff run --record`), which gave `SIGNOFF PASS` at both levels with the record written rather than compared. The table below is R10's. Release run R11 (a clean clone of ff9be43, runs/r11_release.rst) moved both clock pins to M6 and aimed the store's clock lead past the tree's estimate: its partition gave `SIGNOFF PASS` against R10's record (setup +16.1 ps, hold +6.3 ps), but its top stopped in the first ECO round with the router's `DRT-0206` on `clk`, rerouted from the new M6 port, so R11 has no figure of the top. Commit 4cdc796 puts the top's port back on M4, where R9 and R10 passed their ECO rounds, and keeps the partition's pin on M6; no release run of that commit exists yet. The partition's clock trunks stay on their layers (0 of 2,869 segments outside their cells in R10), because they are routed first and a repair route clears what the held trunks leave (doc/plan.rst, "Clocks"; runs/x25_route_repair.rst), and the top's clock tree has no pin over 60 ps at any corner or mode (worst 55.1 ps at SS, R10). Flat timing, scan shift, the reset check, the layout targets and the IR sum pass in R10. The top's clock-routing report (1,427 of 4,065 segments in R10) has now missed in three attempts at routing the top's trunks first (X18, X26, X27): in X27 only the store's delay chains, whose buffers stand bunched beside the store macros, keep 14 exceptions, and the full route stalled in the same corner (runs/x27_top_clock_pins.rst). The clock targets fail (R10: top skew 60.0 ps, which lies between the tree's branches, runs/a2_top_skew.rst; store lead 27.5 to 32.2 ps; insertion 415.8 ps), so `make signoff` exits 2. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
+**Status: the partition is signed off in release runs R10 and R11; the top passes every sign-off check of R10 but the record, and the design is not signed off, because the top's clock routing and the clock targets stay open.** Release run R10 (`make -j2 signoff` from a clean clone of 4de5fed, untouched to its end, runs/r10_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` in both modes, and `SIGNOFF FAIL` for the top `ktex_top` on the `record` check alone: its setup slack (+8.6 ps) and cell area moved beyond 2% of the figures recorded from trial X17, which had built the top's new clock tree on an older placement. The record of both levels was then renewed from R10's build (`signoff run --record`), which gave `SIGNOFF PASS` at both levels with the record written rather than compared. The table below is R10's. Release run R11 (a clean clone of ff9be43, runs/r11_release.rst) moved both clock pins to M6 and aimed the store's clock lead past the tree's estimate: its partition gave `SIGNOFF PASS` against R10's record (setup +16.1 ps, hold +6.3 ps), but its top stopped in the first ECO round with the router's `DRT-0206` on `clk`, rerouted from the new M6 port, so R11 has no figure of the top. Commit 4cdc796 puts the top's port back on M4, where R9 and R10 passed their ECO rounds, and keeps the partition's pin on M6; no release run of that commit exists yet. Trial X28 built the top of 4cdc796 on R11's partition (runs/x28_top_port_m4.rst): its ECO rounds ended, every sign-off check passed but the record (setup +43.9 ps, hold +6.3 ps, cell area and wire below R10's), flat timing, scan, reset, layout targets and the IR sum passed, and the store's lead came to 62.6 to 66.5 ps, but the top's clock transition failed again (65.5 ps at SS, 8 pins over 60 ps) on the new placement. The partition's clock trunks stay on their layers (0 of 2,869 segments outside their cells in R10), because they are routed first and a repair route clears what the held trunks leave (doc/plan.rst, "Clocks"; runs/x25_route_repair.rst), and the top's clock tree has no pin over 60 ps at any corner or mode (worst 55.1 ps at SS, R10). Flat timing, scan shift, the reset check, the layout targets and the IR sum pass in R10. The top's clock-routing report (1,427 of 4,065 segments in R10) has now missed in three attempts at routing the top's trunks first (X18, X26, X27): in X27 only the store's delay chains, whose buffers stand bunched beside the store macros, keep 14 exceptions, and the full route stalled in the same corner (runs/x27_top_clock_pins.rst). The clock targets fail (R10: top skew 60.0 ps, which lies between the tree's branches, runs/a2_top_skew.rst; store lead 27.5 to 32.2 ps; insertion 415.8 ps), so `make signoff` exits 2. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
