@@ -499,7 +499,7 @@ Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the
 Open items
 ----------
 
-The two items still open in ``signoff/pending`` concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks, so ``make signoff`` ended R10 with exit status 2. The partition's clock routing (0 of 2,869 trunk segments outside their cells) and the top's clock transition, which were open after R9, closed in R10.
+The three items open in ``signoff/pending`` concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks, so ``make signoff`` ended R10 with exit status 2. The partition's clock routing (0 of 2,869 trunk segments outside their cells) and the top's clock transition, which were open after R9, closed in R10.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +513,6 @@ The two items still open in ``signoff/pending`` concern the top's clock. Neither
    * - ``clock_skew_insertion``
      - the top's 2,417 registers spread 60.0 ps against 30 ps (R9 50.2 ps), between the tree's branches rather than inside its leaves (A2), the store macros lead the top's mean by 27.5 to 32.2 ps against 60 ps within 6 ps, and the insertion delay is 415.8 ps against 350 ps, all at SS. Each partition's own skew is 28.8 ps, within its 30 ps. Since ff9be43 the store branch aims 28 ps past the lead, which no routed top has measured yet.
      - R10, own check; A2
+   * - ``clock_transition_ktex_top``
+     - closed in R10 (worst 55.1 ps), but trial X28 of the current flow (4cdc796) has 8 of 3,137 top clock tree pins over 60 ps at SS (worst 65.5 ps at ``clkbuf_0_u_east.g_pixel[2].pixel_clk/A``) and 3 at TT and FF, on the roots of ``clk_regs`` and of pixel 2's output gate
+     - X28, own check
