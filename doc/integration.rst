@@ -499,7 +499,7 @@ Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the
 Open items
 ----------
 
-The three items open in ``signoff/pending`` concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks, so ``make signoff`` ended R10 with exit status 2. The partition's clock routing (0 of 2,869 trunk segments outside their cells) and the top's clock transition, which were open after R9, closed in R10.
+The three items open in ``signoff/pending`` concern the top's clock. None is a check of sign-off itself, but each fails among the project's own checks: the first two made ``make signoff`` end R10 with exit status 2, and the third, closed in R10, failed again in trial X28. The partition's clock routing (0 of 2,869 trunk segments outside their cells in R10) was open after R9 and closed in R10.
 
 .. list-table::
    :header-rows: 1
