@@ -147,6 +147,7 @@ proc clock_net_span {net} {
     return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
 }
 
+set staged_feeds {}
 if {[info exists clock_root_span]} {
     set long_roots {}
     foreach net [$block getNets] {
@@ -173,7 +174,71 @@ if {[info exists clock_root_span]} {
         set parts [expr {[split_clock_net $block $net $clock_feed_span] + 1}]
         [$feed getInst] swapMaster [[ord::get_db] findMaster $stronger]
         puts [format "cts: %s over %.1f um in %d parts, %s now %s" [$net getName] $span $parts [[$feed getInst] getName] $stronger]
+        lappend staged_feeds [$feed getInst]
     }
+    global_connect
+}
+
+# ROOT STAGES
+# The cut moves the copies' wire up to the feed cell's net. In trial X28 a clock gate at the middle
+# of pixel 2's output copies drove them over 183 um of M6 and its far copy read 65.5 ps at SS, and
+# the clk_regs root's BUFx24 stood 103 um from five copies at the west edge, which read 63.7 ps
+# though the buffer's own output read 27.3 ps: both wire-bound. Each such feed net therefore gets
+# one stage of clock_feed_buffer: its loads are parted at the widest gap along the longer side,
+# and each part's buffer stands halfway between the feed cell and the part's centre, so no wire
+# runs the whole way. Every load of the net gains the same one level, so the branch stays balanced.
+proc clock_root_stage {block inst cell} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points] < 2} { return 0 }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted $i-1 $axis]}]
+        if {$gap > $widest} { set widest $gap; set cut $i }
+    }
+    set master [[ord::get_db] findMaster $cell]
+    set origin [$inst getBBox]
+    set index 0
+    foreach part [list [lrange $sorted 0 $cut-1] [lrange $sorted $cut end]] {
+        set part_xs [lmap point $part {lindex $point 1}]
+        set part_ys [lmap point $part {lindex $point 2}]
+        set centre_x [expr {([tcl::mathfunc::min {*}$part_xs] + [tcl::mathfunc::max {*}$part_xs]) / 2}]
+        set centre_y [expr {([tcl::mathfunc::min {*}$part_ys] + [tcl::mathfunc::max {*}$part_ys]) / 2}]
+        set x [expr {(([$origin xMin] + [$origin xMax]) / 2 + $centre_x) / 2}]
+        set y [expr {(([$origin yMin] + [$origin yMax]) / 2 + $centre_y) / 2}]
+        set buffer [odb::dbInst_create $block $master "[$net getName]_stage$index"]
+        [$buffer findITerm A] connect $net
+        set part_net [odb::dbNet_create $block "[$net getName]_stage$index"]
+        $part_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} { $part_net setNonDefaultRule [$net getNonDefaultRule] }
+        [$buffer findITerm Y] connect $part_net
+        foreach point $part {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %s stage %d at (%.1f, %.1f) for %d loads" [$net getName] $index [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $part]]
+        incr index
+    }
+    return $index
+}
+
+if {[llength $staged_feeds]} {
+    foreach inst $staged_feeds { clock_root_stage $block $inst $clock_feed_buffer }
     global_connect
 }
 
@@ -432,7 +497,7 @@ if {$level eq "ktex_top"} {
         $partition_delay $mean $clock_delay_buffer
     foreach pin $store_pins {
         delay_branch $block [[[[$pin getNet] getFirstOutput] getInst] getName] [list "[[$pin getInst] getName]/clk"] \
-            0.0 [expr {$mean - $store_clock_lead - $store_lead_correlation}] $clock_delay_buffer
+            0.0 [expr {$mean - $store_clock_lead - $store_lead_correlation}] $clock_delay_buffer $clock_trim_buffer
     }
     read_constraints
     estimate_parasitics -placement

@@ -118,14 +118,19 @@ proc spread_chain {block buffer_name count} {
     }
 }
 
-proc delay_branch {block buffer_name sink_names offset target cell} {
+proc delay_branch {block buffer_name sink_names offset target cell {trim_cell ""}} {
     set index 0
+    set step 16.0
     while 1 {
         if {$index > 0} { spread_chain $block $buffer_name $index }
         estimate_parasitics -placement
         set arrival [tcl::mathfunc::max {*}[lmap name $sink_names {pin_arrival $name}]]
         set arrival [expr {$arrival + $offset}]
-        if {$arrival >= $target - 8.0 || $index >= 24} break
+        # The chain stops at the arrival nearest the target: one more buffer is added only while
+        # it would land closer, judged by the step the last buffer gave.
+        if {$index > 0} { set step [expr {max($arrival - $previous, 1.0)}] }
+        if {$arrival + $step / 2.0 >= $target || $index >= 24} break
+        set previous $arrival
         set buffer [$block findInst $buffer_name]
         set input [$buffer findITerm A]
         set box [$buffer getBBox]
@@ -135,7 +140,24 @@ proc delay_branch {block buffer_name sink_names offset target cell} {
         $input connect $net
         incr index
     }
-    puts [format "cts: %s at %.1f ps with %d delay buffers, target %.1f ps" $buffer_name $arrival $index $target]
+    # TRIM
+    # A chain buffer gives about 10 ps at SS, as wide as most of the store lead's tolerance. Where
+    # a trim cell is named, the chain's buffers are then swapped to it one at a time, each adding
+    # a few picoseconds, while the next swap would land nearer the target.
+    set trimmed 0
+    if {$trim_cell ne "" && $index > 0} {
+        set fine 4.0
+        while {$trimmed < $index && $arrival + $fine / 2.0 < $target} {
+            replace_cell [get_cells ${buffer_name}_delay$trimmed] [lindex [get_lib_cells $trim_cell] 0]
+            estimate_parasitics -placement
+            set previous $arrival
+            set arrival [expr {[tcl::mathfunc::max {*}[lmap name $sink_names {pin_arrival $name}]] + $offset}]
+            set fine [expr {max($arrival - $previous, 0.5)}]
+            incr trimmed
+        }
+    }
+    puts [format "cts: %s at %.1f ps with %d delay buffers (%d trimmed, last step %.1f ps), target %.1f ps" \
+        $buffer_name $arrival $index $trimmed $step $target]
 }
 
 proc report_partition_clocks {pins library} {

@@ -32,23 +32,28 @@ set clock_feed_span 80.0
 # The palette gate's root, 139 um across, read 52 ps at SS in R8 and is left whole.
 set clock_root_span 150.0
 set clock_feed_buffer BUFx24_ASAP7_75t_SL
-# The largest gate of the kit with the same pins and function as ICGx1.
-set clock_feed_gate ICGx8DC_ASAP7_75t_L
+# The largest gate of the kit with the same pins and function as ICGx1, in the threshold of the
+# clock buffers: in trial X28 the LVT gate's output read 54.4 ps at SS on pixel 2's output root,
+# and the SLVT one 47.2 ps on the same parasitics.
+set clock_feed_gate ICGx8DC_ASAP7_75t_SL
 # Trunks cross the whole die here, so they are buffered at least every 60 um.
 set clock_tree_options {-distance_between_buffers 60}
 set clock_macro_cluster_size 8
 set clock_macro_cluster_diameter 60
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
+# The same buffer in the slower threshold trims a store chain in steps of a few picoseconds.
+set clock_trim_buffer BUFx2_ASAP7_75t_L
 # The store's clock pins lead the registers by this much at SS (ps), about 40 ps at FF, against
 # the macros' 50 ps input hold.
 set store_clock_lead 60.0
-# The tree stage sets the lead on placement parasitics. Its mean of the top's registers read
-# 35.7 ps above the flat sign-off mean in both R9 and R10 (381.7 against 346.0 ps, 379.7 against
-# 344.0 ps), its store pins read 1.1 to 4.6 ps above theirs, and each chain stopped 1.5 to 6.7 ps
-# short of its target, so the leads came out at 27.5 to 35.6 ps against 60. The branch therefore
-# aims this much further ahead (ps). On R10's figures its four pins would then lead by 55.5 to
-# 60.2 ps, and on R9's its u_store3 by 63.6 ps.
-set store_lead_correlation 28.0
+# The tree stage sets the lead on placement parasitics, whose lead reads more than the flat
+# sign-off lead: by 28 to 32 ps in R9 and R10 (top mean 35.7 ps above flat, store pins 1.1 to
+# 4.6 ps above theirs), and by 19.7 to 21.6 ps in trial X28, whose partition clock pins on M6 and
+# placement clock layers changed the tree (branch aimed 28 ps further, leads 62.6 to 66.5 ps).
+# The branch therefore aims this much further ahead (ps), from X28's figures of the current flow,
+# and each chain stops at the arrival nearest its target and is trimmed in finer steps
+# (flow/ktex_top/clock_branches.tcl); on X28's correlation the leads would come to 58 to 62 ps.
+set store_lead_correlation 21.0
 set clock_skew_target 20e-12
 set delay_buffer_step 20e-12
 set hold_margin 10
