@@ -333,11 +333,13 @@ The lead is a designed offset, set by hold at SS for a register whose output is 
    * - least lead
      - 54.2
 
-The register's clock-to-output about covers the split, so the lead itself carries the hold and its uncertainty, 58 ps, rounded up to 60 ps. Below 54.2 ps such a register misses hold, which sets the tolerance at 6 ps. We hold the lead within 6 ps above the value too, although setup leaves far more room, because a larger lead only spends write-path slack and moves the macros' read data earlier. At a lead of 66 ps the write path keeps 661 ps of derated logic and wire after the 909 ps period, the 27 ps setup uncertainty, the macro's 50 ps setup, the register's clock-to-output (61.1 ps late) and the macro clock's early/late split (48.2 ps, less 4.5 shared), and R9's longest write path took 445 ps. At FF the lead shrinks with the tree to about 40 ps, and hold there rests on the logic ahead of ``wd_in``, which the flat hold check times. In R9 the store's pins led by 32.3 to 35.5 ps after routing, against 63.5 to 66.7 ps when the tree was built on placement estimates, so the lead missed its target. R10 repeated it (27.5 to 32.2 ps). The tree stage sets the lead on placement parasitics, and its mean of the top's registers read 35.7 ps above the flat sign-off mean in both R9 and R10, while its estimate of each store pin read only 1.1 to 4.6 ps above the pin's sign-off arrival and each delay chain stopped 1.5 to 6.7 ps short of its target. The store branch therefore aims 28 ps further ahead than the lead (``store_lead_correlation`` in ``flow/ktex_top/settings.tcl``), which on R10's figures puts the four pins at 55.5 to 60.2 ps. The correction rests on two runs of one flow. It is a correlation, not a measurement of the final tree, so the flat check still decides, and a change to the top's tree or its routing can move it.
+The register's clock-to-output about covers the split, so the lead itself carries the hold and its uncertainty, 58 ps, rounded up to 60 ps. Below 54.2 ps such a register misses hold, which sets the tolerance at 6 ps. We hold the lead within 6 ps above the value too, although setup leaves far more room, because a larger lead only spends write-path slack and moves the macros' read data earlier. At a lead of 66 ps the write path keeps 661 ps of derated logic and wire after the 909 ps period, the 27 ps setup uncertainty, the macro's 50 ps setup, the register's clock-to-output (61.1 ps late) and the macro clock's early/late split (48.2 ps, less 4.5 shared), and R9's longest write path took 445 ps. At FF the lead shrinks with the tree to about 40 ps, and hold there rests on the logic ahead of ``wd_in``, which the flat hold check times. In R9 the store's pins led by 32.3 to 35.5 ps after routing, against 63.5 to 66.7 ps when the tree was built on placement estimates, so the lead missed its target. R10 repeated it (27.5 to 32.2 ps). The tree stage sets the lead on placement parasitics, and its mean of the top's registers read 35.7 ps above the flat sign-off mean in both R9 and R10, while its estimate of each store pin read only 1.1 to 4.6 ps above the pin's sign-off arrival and each delay chain stopped 1.5 to 6.7 ps short of its target. From ff9be43 the store branch aimed 28 ps further ahead than the lead on R10's figures, and trial X28, whose partition clock pins on M6 and placement clock layers changed the top's tree, measured leads of 62.6 to 66.5 ps: its estimate read 19.7 to 21.6 ps above the flat lead instead of 28 to 32 ps, and each chain of ``BUFx2`` delay buffers moves its pin by about 16 ps, so a chain that stops on the first arrival past a threshold lands anywhere within that step. The chain now stops at the arrival nearest its target, judged by the last buffer's step, and then swaps its buffers one at a time to the LVT ``BUFx2``, about 4.7 ps each, while the next swap lands nearer; the correlation is 21 ps (``store_lead_correlation`` and ``clock_trim_buffer`` in ``flow/ktex_top/settings.tcl``). On X28's placed top the four chains then stopped 1.9 ps short to 0.9 ps past their targets, which on X28's correlation gives leads of about 58.5 to 62.6 ps (trial X29). The correction is a correlation on one run of the current flow, not a measurement of the final tree, so the flat check still decides, and a change to the top's tree or its routing can move it.
 
 At the top the builder's clusters follow an H-tree, which splits a line of registers along one axis only. The east output registers stand in rows along the east edge, and their leaves reached 190 um and 104 ps at SS (run R4). After the tree is built, a leaf whose pins span more than 50 um (half perimeter) is therefore cut in halves along its longer side until each part fits, and each part gets a copy of the leaf buffer on the same input net. A net that feeds leaf buffers and is itself driven by a buffer is cut the same way at 80 um. No level is added, so the tree stays balanced. Nets higher up are not cut, because a part's wire moves to the net above: cut everywhere, the mean latency rose by 79 ps, and the copies on a clock gate's output took it to 368 ps (run X7).
 
 Three nets above those still spread their loads over 190 to 230 um from a BUFx12 in their middle: the root of the ungated registers and the root behind the held-beat gate, whose wires the cuts below had moved up, and the root behind pixel 2's output gate, which a gate drives and which was therefore not cut. Their far loads read up to 75.8 ps at SS (release run R9), and repeaters on those legs added a level to some branches only, which the latency balance did not follow (trial X12). A clock net above the leaves whose loads span more than 150 um is therefore cut too, at 80 um, and the cell that drives its copies is swapped for a stronger one of the same kind: ``BUFx24`` for the buffer above the ungated registers' root, ``ICGx8DC`` (the kit's largest gate with the pins and function of ``ICGx1``) for the two clock gates. No level is added, and the swap leaves the gate's logic as it was. The palette gate's root, 139 um across, read 52 ps and stays whole. In trial X17 on R8's placed top the worst tree pin of the top read 50.3 ps at SS, and no pin exceeded 60 ps at any corner.
+
+The cut moves the copies' wire up to the net of the cell that now drives them, and on the placement of trial X28 that wire alone broke the limit again: pixel 2's output gate stood in the middle of its four copies, 183 um of M6 apart, and its far copy read 65.5 ps at SS, and the BUFx24 above the ungated registers' root stood 103 um from five copies at the west edge, which read 63.7 ps although the buffer's own output read 27.3 ps. Each such feed net therefore gets one stage of ``BUFx24``: its loads are parted at the widest gap along their longer side, and each part's buffer stands halfway between the feed cell and the part's centre, so that no wire runs the whole way. Unlike X12's repeaters, the stage gives every load of the net the same one level, so the branch below the gate stays balanced within itself. The swapped gate is the SLVT ``ICGx8DC``, the threshold of the clock buffers, whose output read 47.2 ps on X28's parasitics against the LVT gate's 54.4 ps. On X28's placed top the tree stage's estimate then put no tree pin of these nets over 50 ps, against 61.3 to 81.8 ps before (trial X29); the ungated registers' branch, the top's earliest, moved 13 ps later on that estimate and pixel 2's output branch stayed where it was.
 
 Hold repair at the top uses the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which the flow otherwise keeps out with the other fractional-drive cells. The west inputs, with a minimum input delay of 0, and the scan paths between gated branches need most of the hold delay, and these cells give it in about half the cells that ``BUFx2`` would take. The number of hold buffers follows the skew among the top's gated branches closely: trial trees that differed only in clustering needed between 269 and 2,800.
 

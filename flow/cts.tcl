@@ -187,6 +187,8 @@ if {[info exists clock_root_span]} {
 # one stage of clock_feed_buffer: its loads are parted at the widest gap along the longer side,
 # and each part's buffer stands halfway between the feed cell and the part's centre, so no wire
 # runs the whole way. Every load of the net gains the same one level, so the branch stays balanced.
+# The buffer and its net are named apart: with one name for both, the SPEF's name map held the
+# name twice and its reader left the net without parasitics.
 proc clock_root_stage {block inst cell} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
@@ -218,7 +220,7 @@ proc clock_root_stage {block inst cell} {
         set centre_y [expr {([tcl::mathfunc::min {*}$part_ys] + [tcl::mathfunc::max {*}$part_ys]) / 2}]
         set x [expr {(([$origin xMin] + [$origin xMax]) / 2 + $centre_x) / 2}]
         set y [expr {(([$origin yMin] + [$origin yMax]) / 2 + $centre_y) / 2}]
-        set buffer [odb::dbInst_create $block $master "[$net getName]_stage$index"]
+        set buffer [odb::dbInst_create $block $master "[$net getName]_stagebuf$index"]
         [$buffer findITerm A] connect $net
         set part_net [odb::dbNet_create $block "[$net getName]_stage$index"]
         $part_net setSigType CLOCK
