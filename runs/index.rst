@@ -699,3 +699,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - not read
      - ``x28_top_port_m4.rst``
+   * - X29
+     - ktex_top
+     - 8853697 and 4ab0e75, X28's placed top, tree stage and route only, six threads a stage
+     - route: root stages and trimmed store chains; clock transition 57.5 ps at SS, none over 60 ps at any corner or mode (flow's extraction; X28 65.5 ps); store lead 59.4 to 64.5 ps, skew 52.6 ps, insertion 423.3 ps on the route stage; the first route, at 8853697, left the six stage nets without parasitics (one name for buffer and net)
+     - +9.9
+     - 0
+     - +2.5
+     - none
+     - 0
+     - not read
+     - ``x29_top_root_stages.rst``
