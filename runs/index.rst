@@ -710,3 +710,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0
      - not read
      - ``x29_top_root_stages.rst``
+   * - X30
+     - ktex_top
+     - 7ed6662 with ``x30_top_early_leaves.patch``, X28's placed top, tree stage only, six threads
+     - tree stage: early leaves raised by delay chains; estimate 382.0 to 413.8 ps with 84 buffers (X29 352.0 to 413.5 ps), a late tail to 438-445 ps with 220, where legalization moved chain buffers up to 29 um; not kept
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - ``x30_top_early_leaves.rst``
