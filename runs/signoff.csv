@@ -19,16 +19,16 @@ ktex_top,bench_cycles,12796
 ktex_top,bench_latency_cycles,12
 ktex_top,bench_latency_spread_cycles,0
 ktex_top,bench_quads_per_kcycle,1000
-ktex_top,cell_area_um2,2051.54
+ktex_top,cell_area_um2,2006.69
 ktex_top,core_area_um2,80835.7
 ktex_top,die_area_um2,82101.1
 ktex_top,excepted_endpoints,0
 ktex_top,exceptions,1
-ktex_top,hold_slack_ns,0.006011
+ktex_top,hold_slack_ns,0.006875
 ktex_top,latency_difference_between_runs,0
 ktex_top,period_ns,0.909
-ktex_top,power_mw,255.751
-ktex_top,setup_slack_ns,0.008616
+ktex_top,power_mw,255.888
+ktex_top,setup_slack_ns,0.030509
 ktex_top,synth_cells,6659
 ktex_top,timed_endpoints,15301
-ktex_top,wire_length_um,270076
+ktex_top,wire_length_um,264359
