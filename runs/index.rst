@@ -721,3 +721,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - not read
      - ``x30_top_early_leaves.rst``
+   * - R12 (partition)
+     - ktex_pixel
+     - 4ab0e75, ``make -j2 signoff`` in a clean clone, eight threads a stage
+     - synthesis to ``SIGNOFF PASS``, ``record`` passing against R10's figures; clock routing 0 of 2,863, clock transition 50.1 ps at SS, skew 29.9 ps
+     - +16.1
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,771 (2.1% SLVT)
+     - ``r12_release.rst``
+   * - R12 (top)
+     - ktex_top
+     - 4ab0e75, same run
+     - floorplan to sign-off: every check passes but ``record`` (cell area, setup and wire better than R10's by more than 2%; renewed from this build at 2090c28); no ECO stop; own checks: flat timing (+30.8 / +4.4 ps), scan, reset, layout targets, IR sum and clock transition at every corner and mode (57.4 ps at SS) pass; clock routing 1,579 of 4,283; store lead 60.1 to 64.9 ps (pass); skew 53.4 ps, insertion 423.2 ps
+     - +30.5
+     - 0
+     - +6.9 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,261 (5.7% SLVT)
+     - ``r12_release.rst``
