@@ -60,6 +60,15 @@ proc violations {} {
         slew [expr {[sta::max_slew_violation_count] > 0}]]
 }
 
+# SKEW
+# A level's settings may ask the first round to balance its registers by threshold swaps
+# (flow/skew_swap.tcl) before anything is repaired, so that the repair sees the final clocks.
+if {$round == 1 && [info exists skew_swap_window]} {
+    source flow/skew_swap.tcl
+    set mean [balance_by_threshold $skew_swap_window $skew_swap_slew $reports/8_eco_skew.rpt]
+    store_lead_by_threshold $mean $store_clock_lead $reports/8_eco_skew.rpt
+}
+
 set found [violations]
 puts "eco: violations before round $round $found"
 

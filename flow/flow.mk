@@ -115,6 +115,7 @@ $(KTEX_BUILD)/$(1)/7_route.odb $(KTEX_BUILD)/$(1)/7_route.spef &: $(KTEX_BUILD)/
 # level's count, or after a clean one, ends at once.
 $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_BUILD)/$(1)/8_final.spef &: $(KTEX_BUILD)/$(1)/7_route.odb \
 		$(KTEX_ROOT)/flow/eco.tcl $(KTEX_ROOT)/flow/eco_swap.tcl $(KTEX_ROOT)/flow/slvt_swap.tcl \
+		$(KTEX_ROOT)/flow/skew_swap.tcl \
 		$(KTEX_ROOT)/flow/summary.tcl $$($(1)_COMMON)
 	rm -f $(KTEX_BUILD)/$(1)/8_eco_reroute_*.txt $(KTEX_BUILD)/$(1)/8_eco_swap.txt
 	$$(call ktex_eco_round,$(1),1)

@@ -55,6 +55,12 @@ set store_clock_lead 60.0
 # (flow/ktex_top/clock_branches.tcl); on X28's correlation the leads would come to 58 to 62 ps.
 set store_lead_correlation 21.0
 set clock_skew_target 20e-12
+# The first ECO round raises early register branches by SLVT-to-LVT swaps until the registers
+# lie within this window (ps) on the route stage's extraction, 4 ps inside the 30 ps target for
+# the change from that extraction to sign-off's, and keeps every clock pin below it under this
+# transition (ps), 5 ps inside the 60 ps limit (flow/skew_swap.tcl).
+set skew_swap_window 26.0
+set skew_swap_slew 55.0
 set delay_buffer_step 20e-12
 set hold_margin 10
 set hold_buffer_percent 40
