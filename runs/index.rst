@@ -743,3 +743,14 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,261 (5.7% SLVT)
      - ``r12_release.rst``
+   * - X31
+     - ktex_top
+     - f51235e, R12's partition and routed top, ECO rounds and final stage only, six threads a stage
+     - ECO rounds: 35 early-branch clock cells swapped from SLVT to LVT (skew 52.6 to 26.5 ps on the route stage's extraction), store chains reset to leads of 58.6 to 61.3 ps; own checks on the flow's final extraction: skew 26.9 ps (pass), leads 59.3 to 61.9 ps (pass), insertion 423.2 ps (fail), clock transition 57.4 ps at SS, flat setup +15.4 ps and hold +5.4 ps
+     - +14.7 (flow's extraction)
+     - 0
+     - +6.0 (FF, flow's extraction)
+     - none
+     - not run
+     - 14,262 (5.4% SLVT)
+     - ``x31_top_skew_swap.rst``
