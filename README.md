@@ -4,39 +4,39 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: the partition is signed off in release runs R10 and R11; the top passes every sign-off check of R10 but the record, and the design is not signed off, because the top's clock routing and the clock targets stay open.** Release run R10 (`make -j2 signoff` from a clean clone of 4de5fed, untouched to its end, runs/r10_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` in both modes, and `SIGNOFF FAIL` for the top `ktex_top` on the `record` check alone: its setup slack (+8.6 ps) and cell area moved beyond 2% of the figures recorded from trial X17, which had built the top's new clock tree on an older placement. The record of both levels was then renewed from R10's build (`signoff run --record`), which gave `SIGNOFF PASS` at both levels with the record written rather than compared. The table below is R10's. Release run R11 (a clean clone of ff9be43, runs/r11_release.rst) moved both clock pins to M6 and aimed the store's clock lead past the tree's estimate: its partition gave `SIGNOFF PASS` against R10's record (setup +16.1 ps, hold +6.3 ps), but its top stopped in the first ECO round with the router's `DRT-0206` on `clk`, rerouted from the new M6 port, so R11 has no figure of the top. Commit 4cdc796 puts the top's port back on M4, where R9 and R10 passed their ECO rounds, and keeps the partition's pin on M6; no release run of that commit exists yet. Trial X28 built the top of 4cdc796 on R11's partition (runs/x28_top_port_m4.rst): its ECO rounds ended, every sign-off check passed but the record (setup +43.9 ps, hold +6.3 ps, cell area and wire below R10's), flat timing, scan, reset, layout targets and the IR sum passed, and the store's lead came to 62.6 to 66.5 ps, but the top's clock transition failed again (65.5 ps at SS, 8 pins over 60 ps) on the new placement. The partition's clock trunks stay on their layers (0 of 2,869 segments outside their cells in R10), because they are routed first and a repair route clears what the held trunks leave (doc/plan.rst, "Clocks"; runs/x25_route_repair.rst), and the top's clock tree has no pin over 60 ps at any corner or mode (worst 55.1 ps at SS, R10). Flat timing, scan shift, the reset check, the layout targets and the IR sum pass in R10. The top's clock-routing report (1,427 of 4,065 segments in R10) has now missed in three attempts at routing the top's trunks first (X18, X26, X27): in X27 only the store's delay chains, whose buffers stand bunched beside the store macros, keep 14 exceptions, and the full route stalled in the same corner (runs/x27_top_clock_pins.rst). The clock targets fail (R10: top skew 60.0 ps, which lies between the tree's branches, runs/a2_top_skew.rst; store lead 27.5 to 32.2 ps; insertion 415.8 ps), so `make signoff` exits 2. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure, is in [signoff/pending](signoff/pending).
+**Status: not signed off. Release run R12 gives `SIGNOFF PASS` for the partition and passes every sign-off check of the top but the record, which was then renewed from its build; the top's clock routing and clock insertion delay stay open, and the top's skew is closed in trial X31, which release run R13 repeats.** Release run R12 (`make -j2 signoff` from a clean clone of 4ab0e75, untouched to its end, runs/r12_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` in both modes and `SIGNOFF FAIL` for the top `ktex_top` on the `record` check alone, because its cell area, setup slack and wire length came out better than R10's recorded figures by more than 2%. The top's record was renewed from R12's own build (`signoff run --record`, `SIGNOFF PASS ktex_top` with the record written), and runs/signoff.csv holds those figures from commit 2090c28. Flat timing, scan shift, the reset check, the layout targets, the IR sum, the partition's clock routing (0 of 2,863 trunk segments outside their cells) and clock transition at every tree pin of both levels at every corner and mode (top worst 57.4 ps at SS, none over 60 ps) pass in R12, as does the store macros' designed clock lead (60.1 to 64.9 ps against 60 within 6). Three checks of the clock targets and routing fail in R12, so `make signoff` exits 2. The top's clock-routing report keeps 1,579 of 4,283 segments outside their cells after three attempts at routing the top's trunks first (X18, X26, X27). The top's registers spread over 53.4 ps against 30 ps. The insertion delay is 423.2 ps against 350 ps, about 165 ps at the top and 258 ps inside the partition. Commit f51235e raises the top's early clock branches by swapping 35 of their clock cells from SLVT to the same-footprint LVT twin in the first ECO round. On R12's routed top (trial X31, runs/x31_top_skew_swap.rst) the skew came to 26.9 ps with the store lead at 59.3 to 61.9 ps, measured on the flow's extraction. Release run R13 of f51235e measures it on sign-off's. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze"). Every open item, with its figure and cause, is in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | target | limit | ktex_pixel | ktex_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL on `record` only (PASS with the record renewed from R10) | R10 |
-| setup slack at SS, sign-off extraction | >= 0 | +16.5 ps | +8.6 ps | R10 |
-| hold slack at FF, sign-off extraction | >= 0 | +6.8 ps | +6.0 ps | R10 |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL on `record` only (PASS with the record renewed from R12) | R12 |
+| setup slack at SS, sign-off extraction | >= 0 | +16.1 ps | +30.5 ps | R12 |
+| hold slack at FF, sign-off extraction | >= 0 | +6.3 ps | +6.9 ps | R12 |
 | setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
-| max transition, data | 90 ps | no pin over | no pin over | R10 |
-| clock transition at every tree pin, all corners and modes | 60 ps | 50.2 ps at SS | 55.1 ps at SS, none over at any corner or mode | R10, own check |
-| clock skew among the balanced sinks of a level | 30 ps | 28.8 ps flat | 60.0 ps flat | R10, own check |
-| store macros' designed clock lead | 60 ps within 6 ps | | 27.5 to 32.2 ps flat | R10, own check |
-| insertion delay, top port to any register | 350 ps | | 415.8 ps flat | R10, own check; X19 |
-| clock trunks on M5-M6 / M6-M7 | no exception | 0 of 2,869 segments | 1,427 of 4,065 segments (X27: trunk pass at 14, all on the store's delay chains, full route stalled) | R10, own check; X27 |
-| cells | 40,000 / 24,000 | 31,769 routed, 28,230 synthesized | 14,788 routed, 6,659 synthesized | R10 |
-| SLVT share | <= 28% | 2.1% | 5.3% | R10, own check |
-| partition utilization | 54% | 53.7% | | R10, own check |
-| die area (outline goal) | 12,615-12,845 / 80,855-82,360 um2 | 12,831 um2 | 82,101 um2 | R10 |
-| plain channels at the top | <= 12 um | | 11.958 um | R10, own check |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.78% | 1.52% VDD, 1.77% VSS; 2.55% VSS with the partition | R10 |
-| power at the workload (estimate) | | 53.3 mW | 255.75 mW with the partitions | R10 |
-| DRC and LVS | clean | clean | clean | R10 |
-| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R10, own check |
-| flat timing across the hierarchy | >= 0 | | setup +8.9 ps at SS, hold +1.1 ps at FF, both modes | R10, own check |
-| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R10 bench |
-| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R10 bench |
-| coverage of lines and branches | 90% | 100% | 100% | R10 |
-| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R10 |
+| max transition, data | 90 ps | no pin over | no pin over | R12 |
+| clock transition at every tree pin, all corners and modes | 60 ps | 50.1 ps at SS | 57.4 ps at SS, none over at any corner or mode | R12, own check |
+| clock skew among the balanced sinks of a level | 30 ps | 29.9 ps flat | 53.4 ps flat (X31: 26.9 ps) | R12, own check; X31 |
+| store macros' designed clock lead | 60 ps within 6 ps | | 60.1 to 64.9 ps flat (X31: 59.3 to 61.9 ps) | R12, own check; X31 |
+| insertion delay, top port to any register | 350 ps | | 423.2 ps flat | R12, own check; X19 |
+| clock trunks on M5-M6 / M6-M7 | no exception | 0 of 2,863 segments | 1,579 of 4,283 segments (X27: trunk pass at 14, all on the store's delay chains, full route stalled) | R12, own check; X27 |
+| cells | 40,000 / 24,000 | 31,771 routed, 28,230 synthesized | 14,261 routed, 6,659 synthesized | R12 |
+| SLVT share | <= 28% | 2.1% | 5.7% | R12, own check |
+| partition utilization | 54% | 53.7% | | R12, own check |
+| die area (outline goal) | 12,615-12,845 / 80,855-82,360 um2 | 12,831 um2 | 82,101 um2 | R12 |
+| plain channels at the top | <= 12 um | | 11.958 um | R12, own check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.78% | 1.51% VDD, 1.77% VSS; 2.55% VSS with the partition | R12 |
+| power at the workload (estimate) | | 53.3 mW | 255.89 mW with the partitions | R12 |
+| DRC and LVS | clean | clean | clean | R12 |
+| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R12, own check |
+| flat timing across the hierarchy | >= 0 | | setup +30.8 ps at SS, hold +4.4 ps at FF, both modes | R12, own check |
+| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R12 bench |
+| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R12 bench |
+| coverage of lines and branches | 90% | 100% | 100% | R12 |
+| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R12 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R10 is `make -j2 signoff` in a fresh clone of 4de5fed, untouched from synthesis to the own checks; its partition reproduces trial X25's figures at every stage. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The layout pictures are R10's.
+R12 is `make -j2 signoff` in a fresh clone of 4ab0e75, untouched from synthesis to the own checks. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The layout pictures are R12's.
 
 ## Tools
 
@@ -50,7 +50,7 @@ The project needs the installed `signoff` command (the project's sign-off, confi
 
 It runs `make ci` in about 9 minutes: the reference model's own checks, `signoff run --only lock,design,bench` at both levels, mutants and coverage at both levels, the partition's flow through placement, `signoff run --early` on both levels (the top with views of the placed partition), and the floorplan and scan check on the placed partition.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R10, at eight threads a stage, the partition went from synthesis to its views in 35 minutes and its sign-off took 8; the top's route stage took 27 minutes, its two ECO rounds 79 (four attempts of the first against DRT-1231) and 29, its sign-off 34 and the own checks 12, 3 hours 47 minutes in all. `make handoff` (also `make views`) collects the hand-off views of both levels under `build/handoff/<level>/` after `make signoff`: the routed database, GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at SS and FF from sign-off's extraction and at TT from the flow's own, the SDC of both modes with the automotive set-up that they source, and the level's clock-routing report. Each folder's `manifest.csv` gives every file's size, SHA-256, the stage that made it and the checkout's commit, and the top's also names the partition views that it was built on. The target builds nothing, and a missing or empty view, or a report or extraction older than its final database, fails it with the file named. The SDC of both levels source `/opt/signoff/sdc.tcl` from the installed `signoff` command, so a reader of the hand-off SDC needs that install. doc/integration.rst gives the chip team the outline, pins, clock, reset, port budgets, power, scan and what the views leave out.
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R12, at eight threads a stage, the partition went from synthesis to its views in 55 minutes and its sign-off took 14; the top's route stage took 32 minutes, its ECO rounds 56, its sign-off 41 and the own checks 15, 3 hours 36 minutes in all. `make handoff` (also `make views`) collects the hand-off views of both levels under `build/handoff/<level>/` after `make signoff`: the routed database, GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at SS and FF from sign-off's extraction and at TT from the flow's own, the SDC of both modes with the automotive set-up that they source, and the level's clock-routing report. Each folder's `manifest.csv` gives every file's size, SHA-256, the stage that made it and the checkout's commit, and the top's also names the partition views that it was built on. The target builds nothing, and a missing or empty view, or a report or extraction older than its final database, fails it with the file named. The SDC of both levels source `/opt/signoff/sdc.tcl` from the installed `signoff` command, so a reader of the hand-off SDC needs that install. doc/integration.rst gives the chip team the outline, pins, clock, reset, port budgets, power, scan and what the views leave out.
 
 ## Layout of the repository
 
