@@ -3,7 +3,13 @@ Kimball-TEX integration notes
 
 Kimball-TEX (``ktex_top``) is the palette texture sampler of one shader core, and the GPU carries two of them. Both are the same hardened block with the same views. It is built for ASAP7 at 1.1 GHz (909 ps) and signed off at SS (0.63 V, 100 C) with the automotive derates of an AEC-Q100 Grade 2 part. The block contains the palette store (four ``fakeram_256x128`` macros) and four placed copies of the hardened partition ``ktex_pixel`` (``u_pixel0`` to ``u_pixel3``), each with eight ``fakeram7_256x32`` palette buffers. Its ports and cycle rules are given in the interface specification, "Kimball-TEX interface".
 
-The current state is release run R10 (``make -j2 signoff`` in a clean clone of commit 4de5fed). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its setup slack and cell area had moved beyond the figures recorded from an earlier trial, so R10's own verdict for the top is ``SIGNOFF FAIL`` on that check alone. After the record of both levels was renewed from R10's own build, a second sign-off of the same top gave ``SIGNOFF PASS`` with the same figures. Release run R11 (commit ff9be43) signed off the partition again, with its ``clk`` pin moved to M6, but stopped in the top's first ECO round (runs/r11_release.rst), so the top's figures here stay R10's. Every figure below names the run that made it. Figures marked "measured on R10's final files" were taken with the project's checks from R10's final netlists, databases and extractions.
+The current state is release run R12 (``make -j2 signoff`` in a clean clone of commit 4ab0e75). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its cell area, setup slack and wire length had moved beyond 2% of the figures recorded from R10, each for the better. R12's own verdict for the top is therefore ``SIGNOFF FAIL`` on that check alone. The top's record was then renewed from R12's own build (``signoff run --record``), and that sign-off gave ``SIGNOFF PASS`` for the top with the record written and not compared.
+
+Every own check of R12 passed but two. The top's clock routing leaves 1,579 of 4,283 trunk segments outside their cells. The clock targets miss on the top's skew (53.4 ps against 30 ps) and on the insertion delay (423.2 ps against 350 ps), while the store lead (60.1 to 64.9 ps) and each partition's skew (29.9 ps) pass.
+
+Commit f51235e adds threshold swaps of the top's early clock branches to the first ECO round. Trial X31 applied them to R12's routed top and measured a skew of 26.9 ps and a store lead of 59.3 to 61.9 ps on the flow's extraction, with the insertion delay unchanged at 423.2 ps. Release run R13 of f51235e is the run that measures the change on sign-off's extraction, and its results are not yet in these notes.
+
+Every figure below names the run that made it. Figures marked "own check" were taken with the project's checks from that run's final netlists, databases and extractions.
 
 Outline
 -------
@@ -18,26 +24,26 @@ Coordinates are in um from the lower-left corner of the die.
      - run
    * - die
      - 359.856 x 228.150 (82,101 um2)
-     - R10
+     - R12
    * - core
      - 357.696 x 225.990, 1.080 inside the die on every side
-     - R10
+     - R12
    * - partitions
      - 141.858 x 90.450 each, ``u_pixel0`` at (53.088, 136.620) and ``u_pixel1`` at (204.960, 136.620) in R0, ``u_pixel2`` at (53.088, 1.080) and ``u_pixel3`` at (204.960, 1.080) mirrored about x
-     - R10
+     - R12
    * - spine between the partition rows
      - y = 91.530 to 136.620
-     - R10
+     - R12
    * - palette store
      - two pairs of 16.72 x 84 macros in the west strip, one pair in each of its north and south corners
-     - R10
+     - R12
 
 The sign-off goal holds the die area between 80,855 and 82,360 um2, so later release runs keep the outline within that band.
 
 Pins
 ~~~~
 
-All 911 signal pins lie on the west and east edges, and the north and south edges carry none. Pins are on the horizontal layers M4 (0.084 um deep and 0.024 um wide) and M6 (0.069 um deep and 0.032 um wide). Pins on the same layer are at least 0.096 um apart on M4 and 0.128 um on M6.
+All 911 signal pins lie on the west and east edges, and the north and south edges carry none. Pins are on the horizontal layers M4 (0.084 um deep and 0.024 um wide) and M6 (0.069 um deep and 0.032 um wide), 512 on M4 and 399 on M6 in R12 (506 and 405 in R10). Pins on the same layer are at least 0.096 um apart on M4 and 0.128 um on M6.
 
 .. list-table::
    :header-rows: 1
@@ -71,25 +77,25 @@ All 911 signal pins lie on the west and east edges, and the north and south edge
      - west
      - 0
      - 1
-     - 120.656
+     - 120.400
    * - ``west_type``
      - 2
      - west
      - 0
      - 2
-     - 120.144 to 120.784
+     - 120.016 to 120.528
    * - ``west_data[255:0]``
      - 256
      - west
      - 167
      - 89
-     - 143.056 to 200.316
+     - 143.056 to 198.780
    * - ``west_data[511:256]``
      - 256
      - west
-     - 205
-     - 51
-     - 15.996 to 85.020
+     - 207
+     - 49
+     - 16.380 to 85.020
    * - ``west_data[703:512]``
      - 192
      - west
@@ -99,8 +105,8 @@ All 911 signal pins lie on the west and east edges, and the north and south edge
    * - ``scan_in``
      - 20
      - west
-     - 19
-     - 1
+     - 20
+     - 0
      - 91.548 to 136.572
    * - ``east_valid``
      - 1
@@ -111,9 +117,9 @@ All 911 signal pins lie on the west and east edges, and the north and south edge
    * - ``east_data``
      - 160
      - east
-     - 36
-     - 124
-     - 88.912 to 136.272
+     - 39
+     - 121
+     - 89.040 to 136.272
    * - ``scan_out``
      - 20
      - east
@@ -121,7 +127,7 @@ All 911 signal pins lie on the west and east edges, and the north and south edge
      - 17
      - 91.088 to 137.296
 
-Pins and layers were measured on R10's final files (``8_final.def``). Every pin of R10 has the position and layer that it had in R9. The regions are fixed by the floorplan: the palette slices of ``west_data`` enter beside their store pair, the other west inputs enter at the spine, and ``clk``, ``rst_n`` and ``scan_en`` lie in the middle of the spine (y = 106.53 to 121.62 um). Inside its region each pin is placed again after the first placement pass, beside the cells that it drives, so the position and layer of a single bit can change from one release run to the next. The DEF marks the pins as placed, not fixed. The chip should therefore take pin positions from each hand-off, never from this table.
+Pins and layers were measured on R12's final files (``8_final.def``). The regions are fixed by the floorplan: the palette slices of ``west_data`` enter beside their store pair, the other west inputs enter at the spine, and ``clk``, ``rst_n`` and ``scan_en`` lie in the middle of the spine (y = 106.53 to 121.62 um). Inside its region each pin is placed again after the first placement pass, beside the cells that it drives, so the position and layer of a single bit can change from one release run to the next. The DEF marks the pins as placed, not fixed. The chip should therefore take pin positions from each hand-off, never from this table.
 
 Routing layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +144,7 @@ Routing layers and keep-outs
    * - M8 and M9
      - the supply mesh over the whole core, with the M9 straps as the block's supply pins
 
-Sign-off of R10 found no signal net above M7. The chip must treat M1 to M9 as blocked over the whole core and route no signal across the block. The only connections are the edge pins and the bumps on the M9 straps.
+Sign-off of R12 found no signal wire above M7. The chip must treat M1 to M9 as blocked over the whole core and route no signal across the block. The only connections are the edge pins and the bumps on the M9 straps.
 
 The block's own flow sets no halo outside its die. Its core stands 1.08 um inside the die edge, and that margin holds no cells. Note that the west edge carries 730 pins within 185 um on M4 and M6, so the chip's blockages must leave the M4 and M6 tracks in front of the pin ranges open. The texture cache is expected to abut the west edge.
 
@@ -149,9 +155,9 @@ Clock
 
 The block has one clock input, ``clk``, on the west edge. The chip's clock controller selects between the functional clock ``sclk`` (909 ps, mode ``func``) and the scan clock ``tclk`` (10 ns, mode ``shift``) ahead of the block, so both arrive on ``clk`` and are never active together. The block has no clock mux and no clock-domain crossing.
 
-The port drives a single ``BUFx12_ASAP7_75t_SL`` 1.2 um inside the edge, and the whole tree hangs below it. It feeds the top's register tree, a tree of its own for the four partition clock pins (a buffer at the spine's centre and one above each partition column), and a line of delay buffers with a buffer beside each store macro's clock pin. The top's trunks run on M6 along the spine and on M7 to the partitions and register groups, and each partition's trunk runs on M5 and M6.
+The port drives a single ``BUFx12_ASAP7_75t_SL`` 1.2 um inside the edge (R12), and the whole tree hangs below it. It feeds the top's register tree, a tree of its own for the four partition clock pins (a buffer at the spine's centre and one above each partition column), and a line of delay buffers with a buffer beside each store macro's clock pin. The top's trunks run on M6 along the spine and on M7 to the partitions and register groups, and each partition's trunk runs on M5 and M6.
 
-The SDC gives ``clk`` the driving cell of every input (``BUFx4_ASAP7_75t_L``, pin Y). It sets no clock transition and no source latency, and the clock is propagated once the tree is built. The chip must therefore feed ``clk`` with an edge no slower than a ``BUFx4`` gives into the port's load, which is 1.31 fF at SS (0.11 fF of wire and the 1.20 fF input of the ``BUFx12``, measured on R10's final files). The top's Liberty view gives ``clk`` the same input capacitance at SS. A slower edge at the port was not timed.
+The SDC gives ``clk`` the driving cell of every input (``BUFx4_ASAP7_75t_L``, pin Y). It sets no clock transition and no source latency, and the clock is propagated once the tree is built. The chip must therefore feed ``clk`` with an edge no slower than a ``BUFx4`` gives into the port's load, which is 1.35 fF at SS in R12 (0.15 fF of wire in sign-off's extraction and the 1.20 fF input of the ``BUFx12``). R12's Liberty view of the top gives ``clk`` the same input capacitance at SS. A slower edge at the port was not timed.
 
 To the chip's clock tree the block is one sink. Its port budgets count from the block's own mean register arrival (see "Port budgets"), so the chip balances the registers that talk to the block against the mean arrival below.
 
@@ -169,53 +175,61 @@ To the chip's clock tree the block is one sink. Its port budgets count from the 
      - 13.0 / 14.0 ps
      - 9.0 / 9.2 ps
      - 7.1 / 7.2 ps
-     - measured on R10's final files
+     - R10, own check
    * - insertion delay from the port to the deepest sink
      - 350 ps at SS
-     - 415.8 ps
+     - 423.2 ps
      - 323.6 ps
      - 274.3 ps
-     - measured on R10's final files
+     - R12 own check at SS, R10 at TT and FF
    * - mean arrival at the top's 2,417 registers, late
      -
-     - 344.0 ps
+     - 365.2 ps
      - 262.7 ps
      - 217.6 ps
-     - measured on R10's final files
+     - R12 own check at SS, R10 at TT and FF
    * - mean arrival at the top's registers, midway between early and late (sign-off)
      -
-     - 316.0 ps
-     - 241.9 ps
-     - 200.9 ps
-     - R10
+     - 335.7 ps
+     - 260.1 ps
+     - 219.3 ps
+     - R12
    * - skew among the top's registers
      - 30 ps
-     - 60.0 ps
+     - 53.4 ps
      - 48.5 ps
      - 41.5 ps
-     - measured on R10's final files
+     - R12 own check at SS, R10 at TT and FF
    * - skew inside each partition (1,914 registers and SRAMs)
      - 30 ps
-     - 28.8 ps
+     - 29.9 ps
      - 24.8 ps
      - 24.3 ps
-     - measured on R10's final files
+     - R12 own check at SS, R10 at TT and FF
    * - lead of the store macros' clock pins before the top's mean
      - 60 ps within 6 ps at SS
-     - 27.5 to 32.2 ps
+     - 60.1 to 64.9 ps
      - 22.5 to 25.5 ps
      - 20.2 to 22.1 ps
-     - measured on R10's final files
+     - R12 own check at SS, R10 at TT and FF
    * - worst transition at a pin of the top's tree
      - 60 ps
-     - 55.1 ps, no pin over
-     - 52.3 ps, no pin over
-     - 52.1 ps, no pin over
-     - R10, own check
+     - 57.4 ps, no pin over
+     - 50.1 ps, no pin over
+     - 47.0 ps, no pin over
+     - R12, own check
+   * - worst transition at a pin of each partition's tree
+     - 60 ps
+     - 50.1 ps, no pin over
+     - 39.6 ps, no pin over
+     - 34.9 ps, no pin over
+     - R12, own check
 
-The measured rows come from ``checks/clock_targets.tcl`` as the project's checks run it, flat with both final netlists, each level's extraction and the partition's Liberty view of that corner. They are late arrivals of the rising edge with the automotive derates in. The deepest sink is a register of ``u_pixel0`` at SS (``u_unpack.index[6]``) and a palette buffer's clock pin (``u_palette.u_buffer_b2.u_macro/clk``) at TT and FF. The top's widest spread lies between registers of ``u_west`` at every corner, with ``u_west.quad_q[43]`` the latest. The share of the insertion delay in the top and in the partition was not measured on R10, because the flat session gives no arrival at the partitions' hierarchical clock pins. In R9 it was 158.0 ps in the top and 258.1 ps in the partition at SS.
+The own-check rows come from ``checks/clock_targets.tcl`` and ``checks/clock_transition.tcl`` as the project's checks run them, flat with both final netlists, each level's extraction and the partition's Liberty view of that corner. The arrivals are late arrivals of the rising edge with the automotive derates in. R12's own checks ran the clock targets at SS only, so the TT and FF figures of those rows are R10's and describe R10's tree, before the top's root stages and trimmed store chains (8853697, 4ab0e75). The transition figures are the same in both modes.
 
-The store macros' clock pins are a designed offset, outside the top's skew (Kimball-TEX implementation plan, "Clocks"). They are clocked 60 ps before the mean arrival of the top's registers at SS, within 6 ps, so that the palette register can drive the store's write data against the macros' 50 ps input hold without hold buffers. By design the lead shrinks to about 40 ps at FF, where hold rests on the logic ahead of ``wd_in``. In R10, as in R9, the lead came out short at every corner, because the tree set it against a mean estimated on placement parasitics. Hold at the top nevertheless passes on every path, the worst at +6.0 ps at FF in sign-off and +1.1 ps in flat timing (R10).
+In R12 the deepest sink at SS is a register of ``u_pixel0`` (``u_unpack.index[17]``). In R10 it was a palette buffer's clock pin (``u_palette.u_buffer_b2.u_macro/clk``) at TT and FF. The top's widest spread at SS runs from ``u_west.format_valid`` (335.2 ps) to ``u_east.g_pixel[2].pixel_q[26]`` (388.6 ps) in R12. The flat session gives no arrival at the partitions' hierarchical clock pins, so the share of the insertion delay in the top and in the partition is an estimate, about 165 ps in the top and about 258 ps in the partition at SS in R12.
+
+The store macros' clock pins are a designed offset, outside the top's skew (Kimball-TEX implementation plan, "Clocks"). They are clocked 60 ps before the mean arrival of the top's registers at SS, within 6 ps, so that the palette register can drive the store's write data against the macros' 50 ps input hold without hold buffers. By design the lead shrinks to about 40 ps at FF, where hold rests on the logic ahead of ``wd_in``. In R12 the lead meets its target at SS (60.1 ps at ``u_store.u_store0`` to 64.9 ps at ``u_store.u_store3``, against a mean of 365.2 ps). In R10 it came out short at every corner, because the tree set it against a mean estimated on placement parasitics. Hold at the top passes on every path in R12, the worst at +6.9 ps at FF in sign-off and +4.4 ps in flat timing.
 
 Reset
 -----
@@ -258,7 +272,7 @@ After reset the sender keeps the rules of section "Rules for the sender": commit
 Port budgets
 ------------
 
-Every input and output delay counts from the clock arrival at the top's register nearest the mean arrival of its registers, at every corner (``at_mean_arrival`` in the sign-off's SDC helper). In R10 that reference lay at 316.0 ps at SS (see "Clock"). The budgets are shares of the period that the chip's side of each path may spend.
+Every input and output delay counts from the clock arrival at the top's register nearest the mean arrival of its registers, at every corner (``at_mean_arrival`` in the sign-off's SDC procedures). In R12 sign-off took ``u_west.shared_q[457]`` at 335.7 ps as the reference at SS (see "Clock"). The project's flat timing, with its own arrivals, counted from ``u_west.shared_q[340]`` at SS and ``u_west.shared_q[284]`` at FF in R12. The budgets are shares of the period that the chip's side of each path may spend.
 
 .. list-table::
    :header-rows: 1
@@ -302,23 +316,23 @@ A min delay of 0 means that the chip may change an input at the reference arriva
      - ``shift``
      - run
    * - sign-off setup at SS
-     - +8.6 ps
-     - +4,668.6 ps
-     - R10
+     - +30.5 ps
+     - +4,650.1 ps
+     - R12
    * - sign-off hold at FF
-     - +6.0 ps
-     - +6.0 ps
-     - R10
+     - +6.9 ps
+     - +6.9 ps
+     - R12
    * - flat setup at SS, both netlists
-     - +8.9 ps
-     - +4,671.3 ps
-     - R10, own check
+     - +30.8 ps
+     - +4,652.3 ps
+     - R12, own check
    * - flat hold at FF, both netlists
-     - +1.1 ps
-     - +1.1 ps
-     - R10, own check
+     - +4.4 ps
+     - +4.4 ps
+     - R12, own check
 
-The SDC sources two files by path: the automotive set-up at ``build/automotive/ktex_top.tcl``, relative to the working directory, and the sign-off's helper ``/opt/signoff/sdc.tcl``, which defines ``at_mean_arrival``. The helper finds the reference register only when ``::clock_tree_built`` is set before the SDC is read. It then propagates the clocks. Without it the delays count from the ideal edge at the port, which is not how the block was signed off. The chip leaves ``::ktex_port_reference`` and ``::ktex_abstract`` unset. The first names the reference register for the project's flat timing, and the second leaves out the driving cells when the views are written (see "Views").
+The SDC sources two files by path: the automotive set-up at ``build/automotive/ktex_top.tcl``, relative to the working directory, and the sign-off's SDC procedures in ``/opt/signoff/sdc.tcl``, which define ``at_mean_arrival``. That procedure finds the reference register only when ``::clock_tree_built`` is set before the SDC is read. It then propagates the clocks. Without it the delays count from the ideal edge at the port, which is not how the block was signed off. The chip leaves ``::ktex_port_reference`` and ``::ktex_abstract`` unset. The first names the reference register for the project's flat timing, and the second leaves out the driving cells when the views are written (see "Views").
 
 Power
 -----
@@ -350,21 +364,21 @@ The bumps are 16 um pads in an array of ten rows, 35 for each rail. Each rail's 
      - mW
      - run
    * - ``ktex_pixel``, each
-     - 53.32
-     - R10
+     - 53.33
+     - R12
    * - ``ktex_top`` with its four partitions
-     - 255.75
-     - R10
+     - 255.89
+     - R12
    * - the top's own cells and the palette store (the total less four partitions)
-     - 42.47
-     - R10
+     - 42.59
+     - R12
    * - two blocks on the chip
-     - 511.5
-     - R10
+     - 511.78
+     - R12
 
 Power is an estimate. The activity comes from a gate-level run of the workload without cell delays, so glitch power is left out, and each macro counts with its Liberty power plus a set figure (5 mW for each 256x128, 2 mW for each 256x32).
 
-Static IR drop is at most 3% of the supply on each rail, shared as 2% for the top and 1% for the partition, because the drops of the levels add. The top's run loads each partition instance with the partition's own 53.32 mW. The drop ahead of the bumps (package and bumps) is not part of these figures, which assume ideal supplies.
+Static IR drop is at most 3% of the supply on each rail, shared as 2% for the top and 1% for the partition, because the drops of the levels add. The top's run loads each partition instance with the partition's own figure (53.326 mW in R12). The drop ahead of the bumps (package and bumps) is not part of these figures, which assume ideal supplies.
 
 .. list-table::
    :header-rows: 1
@@ -376,21 +390,21 @@ Static IR drop is at most 3% of the supply on each rail, shared as 2% for the to
      - run
    * - ``ktex_top``
      - 2%
-     - 1.522% (9.59 mV)
-     - 1.773% (11.17 mV)
-     - R10
+     - 1.506% (9.49 mV)
+     - 1.774% (11.17 mV)
+     - R12
    * - ``ktex_pixel``
      - 1%
      - 0.484% (3.05 mV)
-     - 0.778% (4.90 mV)
-     - R10
+     - 0.779% (4.90 mV)
+     - R12
    * - sum
      - 3%
-     - 2.006%
-     - 2.551%
-     - R10, own check
+     - 1.990%
+     - 2.552%
+     - R12, own check
 
-In R10 the worst VDD point of the top lies at the store's clock delay buffers (``clkbuf_store_0_delay9``, at 24.327, 226.53) and the worst VSS point over ``u_pixel2`` (124.017, 46.737), as in R9.
+In R12 the worst VDD point of the top lies at the store's clock buffers in the north-west corner (``clkbuf_store_0`` and ``clkbuf_store_0_delay8``, at 24.35 and 24.33, 226.53) and the worst VSS point over ``u_pixel2`` (124.017, 46.737), both where R10 had them.
 
 Scan
 ----
@@ -409,31 +423,31 @@ Every register is a scan flop on one of 20 chains, and every clock gate takes ``
      - top
      - 604
      - true
-     - R10, own check
+     - R12, own check
    * - 3
      - top
      - 605
      - inverted
-     - R10, own check
+     - R12, own check
    * - 4p+4, 4p+6
      - partition p
      - 476
      - true
-     - R10, own check
+     - R12, own check
    * - 4p+5, 4p+7
      - partition p
      - 477
      - inverted
-     - R10, own check
+     - R12, own check
 
-The chains hold 10,041 flops in all, and the longest takes 605 edges of ``tclk`` to fill. The scan shift check of R10 passed every chain of both final netlists, and each chain has the length and polarity that it had in R9.
+The chains hold 10,041 flops in all, and the longest takes 605 edges of ``tclk`` to fill. The scan shift check of R12 passed every chain of both final netlists, and each chain has the length and polarity that it had in R10.
 
 ``scan_en`` is held at 0 by case analysis in ``func`` and is not timed at ``sclk``, so it must stay low and steady while ``clk`` runs as ``sclk``. In ``shift`` it is an input on ``tclk`` with a maximum input delay of 2,000 ps (a fifth of the shift period, for its buffer tree to every scan flop and clock gate) and a minimum of 0. ``scan_in`` and ``scan_out`` have the same 2,000 ps budgets in ``shift``.
 
 Views
 -----
 
-R10 wrote a LEF abstract and one Liberty view per corner for each level, with ``flow/abstract.tcl`` in one session per corner. The top was placed, routed and signed off on the partition's views, and its own views are new in R10. Both levels' views are written in the same way.
+R12 wrote a LEF abstract and one Liberty view per corner for each level, with ``flow/abstract.tcl`` in one session per corner. The top was placed, routed and signed off on the partition's views of the same run. Both levels' views are written in the same way.
 
 - The LEF (``write_abstract_lef -bloat_occupied_layers``) is written in the SS session. It gives the level's outline, blocks every occupied layer over the whole core and carries the signal pins and the supply pins.
 - Each Liberty view (``<level>_slow``, ``_typ``, ``_fast``) is written in a session with its corner alone loaded, from the ``func`` SDC read without driving cells, because ``write_timing_model`` counts the clock driver into every arc. Its delay arcs are nominal, and the level above derates them like any cell's.
@@ -442,7 +456,7 @@ R10 wrote a LEF abstract and one Liberty view per corner for each level, with ``
 .. list-table::
    :header-rows: 1
 
-   * - content (R10)
+   * - content (R12)
      - ``ktex_pixel``
      - ``ktex_top``
    * - LEF outline
@@ -452,8 +466,8 @@ R10 wrote a LEF abstract and one Liberty view per corner for each level, with ``
      - M1 to M6 and the threshold-voltage layers
      - M1 to M9 and the threshold-voltage layers, over the full width and y = 1.057 to 227.093 um
    * - signal pins
-     - 263 along the pin edge: 262 on M5 and, since ff9be43, ``clk`` on M6 (2.0 x 0.128 um at x = 1.08 to 3.08 um, R11); in R10 ``clk`` was on M5 too
-     - 911, 506 on M4 and 405 on M6, as in "Pins"
+     - 263 along the pin edge, 262 on M5 and ``clk`` on M6 (2.0 x 0.128 um at x = 1.08 to 3.08 um)
+     - 911, 512 on M4 and 399 on M6, as in "Pins"
    * - supply pins
      - ``VDD`` and ``VSS`` as M6 straps across the full width
      - ``VDD`` (64) and ``VSS`` (63) as M9 straps over the core
@@ -468,11 +482,11 @@ The views leave out the following.
 
 - Transition dependence of the checks. Setup and hold are scalar values, and output arcs depend on load only. Flat timing read paths into a partition's inputs up to 4.1 ps worse than the views (trial X15), so the top's ECO rounds repair hold to 6 ps and flat timing checks the result.
 - ``scan_en`` and the scan outputs. The views are written in ``func``, where ``scan_en`` is held at 0, so ``scan_en`` has no check in either level's view and the top's 20 ``scan_out`` bits have no arc. Shift-mode timing rests on each level's sign-off in ``shift`` and on flat timing.
-- Twelve bits of ``west_data`` (661 to 663, 669 to 671, 677 to 679 and 685 to 687). No cell of R10's top netlist reads them, so the top's view gives them no load and no check.
+- Twelve bits of ``west_data`` (661 to 663, 669 to 671, 677 to 679 and 685 to 687). No cell of R12's top netlist reads them, so the top's view gives them no load and no check.
 - The port drivers. The chip's own drivers and loads time the arcs instead of the SDC's ``BUFx4`` and 10 fF.
-- The clock insertion delay. The top's clock-tree-path values do not describe its tree. At SS the view gives 273.7 ps (rise) as the minimum and 138.4 ps as the maximum, so the chip takes the insertion delay and mean arrival from "Clock", never from the view.
+- The clock insertion delay. The top's clock-tree-path values do not describe its tree. At SS R12's view gives 263.4 ps (rise) as the minimum and 143.1 ps as the maximum, so the chip takes the insertion delay and mean arrival from "Clock", never from the view.
 - Power. The views carry none, and the top's power and IR runs use the partition's own sign-off figure instead.
-- Separate RC corners. The views are written from the flow's extraction at every corner, and sign-off extracts SS and FF with one set of RC rules. In R10 its SS and FF extractions are the same file, with 48.60 pF of wire for the top and 22.10 pF for the partition.
+- Separate RC corners. The views are written from the flow's extraction at every corner, and sign-off extracts SS and FF with one set of RC rules. In R12 its SS and FF extractions are the same file, with 47.35 pF of wire for the top and 22.13 pF for the partition.
 
 The SRAMs' Liberty views are typical-only (``tt_1.0_25.0``) and are derated 1.144 late and 0.90 early at every corner. The following therefore rest on them and are estimates:
 
@@ -494,12 +508,12 @@ Hand-off
 
 Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the stage that made it and the checkout's commit, which is marked ``-dirty`` when the checkout has changes. The top's manifest also names the four partition views that the top was built on, with their checksums. The target first removes both old folders and checks every input. It fails with the file named, and hands nothing over, when a view is missing or empty, when a view, report or extraction is older than its level's final database, or when the top's database, LEF or Liberty view is older than a partition view. The hand-off SDC sources ``/opt/signoff/sdc.tcl``, so a reader of it needs the installed ``signoff`` command.
 
-``make handoff`` in R10's checkout, after the run, collected 14 files for the partition and 18 for the top (four of them rows that point to the partition's views), each manifest with the commit 4de5fed and no ``-dirty`` mark.
+``make handoff`` in R12's checkout, after the run, collected 14 files for the partition and 18 for the top (four of them rows that point to the partition's views). Each manifest names the commit 4ab0e75 with a ``-dirty`` mark, because the release build writes the layout pictures under ``doc/img`` and R12's differ from those committed before it, and the record renewal rewrote ``runs/signoff.csv`` in that checkout. A checkout whose committed pictures are the run's own stays clean.
 
 Open items
 ----------
 
-The three items open in ``signoff/pending`` concern the top's clock. None is a check of sign-off itself, but each fails among the project's own checks: the first two made ``make signoff`` end R10 with exit status 2, and the third, closed in R10, failed again in trial X28. The partition's clock routing (0 of 2,869 trunk segments outside their cells in R10) was open after R9 and closed in R10.
+Two items are open in ``signoff/pending``, and both concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks and made ``make signoff`` end R12 with exit status 2.
 
 .. list-table::
    :header-rows: 1
@@ -508,11 +522,10 @@ The three items open in ``signoff/pending`` concern the top's clock. None is a c
      - figure
      - run
    * - ``clock_routing_ktex_top``
-     - 1,427 of 4,065 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R9 1,415 of 4,010), because the top routes its trunks with the other nets. Three attempts at routing them first have missed (X18, X26, X27). In X27, with the partition's clock pin on M6, the trunk pass left 14 exceptions, all on the store's delay chains, whose buffers stand bunched beside the store macros, and the full route stalled in the same corner. The ``clk`` port lies on M4, below the trunk layers; on M6 it stopped release run R11's first ECO round.
-     - R10, X27, R11
-   * - ``clock_skew_insertion``
-     - the top's 2,417 registers spread 60.0 ps against 30 ps (R9 50.2 ps), between the tree's branches rather than inside its leaves (A2), the store macros lead the top's mean by 27.5 to 32.2 ps against 60 ps within 6 ps, and the insertion delay is 415.8 ps against 350 ps, all at SS. Each partition's own skew is 28.8 ps, within its 30 ps. Since ff9be43 the store branch aims 28 ps past the lead, which no routed top has measured yet.
-     - R10, own check; A2
-   * - ``clock_transition_ktex_top``
-     - closed in R10 (worst 55.1 ps), but trial X28 of the current flow (4cdc796) has 8 of 3,137 top clock tree pins over 60 ps at SS (worst 65.5 ps at ``clkbuf_0_u_east.g_pixel[2].pixel_clk/A``) and 3 at TT and FF, on the roots of ``clk_regs`` and of pixel 2's output gate
-     - X28, own check
+     - 1,579 of 4,283 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R10 1,427 of 4,065), because the top routes its trunks with the other nets. Three attempts at routing them first have missed (X18, X26, X27). In X27 the trunk pass left 14 exceptions, all on the store's delay chains, whose 11 to 13 cells stand within 2 um of each other between the store macros, and the full route stalled in the south-west store corner. The ``clk`` port lies on M4, below the trunk layers. On M6 it stopped release run R11's first ECO round.
+     - R12 own check, X27, R11
+   * - ``clock_insertion_ktex_top``
+     - 423.2 ps from ``clk`` to ``u_pixel0/u_unpack.index[17]`` at SS against 350 ps (R10 415.8 ps). About 165 ps lie in the top, five cells from the port to each partition's clock pin, and about 258 ps inside the partition, whose tree takes 8 to 10 levels to its 1,914 registers and SRAMs. The top's registers are balanced to the partitions' registers, so neither share can shrink alone. One attempt at the partition's levels has missed (X19), and trial X31 leaves the insertion delay at 423.2 ps.
+     - R12 own check, X19, X31
+
+The top's clock transition item is closed in R12, where no pin of the top's tree is over 60 ps at any corner or in either mode. The skew part of the former skew and insertion item is closed in trial X31 (top skew 26.9 ps, store lead 59.3 to 61.9 ps, on the flow's extraction), pending release run R13 of f51235e, which will measure it on sign-off's extraction. In R12 itself the top's skew is 53.4 ps, while the store lead and each partition's skew meet their targets. The partition's clock routing passes in R12 (0 of 2,863 trunk segments outside their cells).
