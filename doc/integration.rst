@@ -3,11 +3,9 @@ Kimball-TEX integration notes
 
 Kimball-TEX (``ktex_top``) is the palette texture sampler of one shader core, and the GPU carries two of them. Both are the same hardened block with the same views. It is built for ASAP7 at 1.1 GHz (909 ps) and signed off at SS (0.63 V, 100 C) with the automotive derates of an AEC-Q100 Grade 2 part. The block contains the palette store (four ``fakeram_256x128`` macros) and four placed copies of the hardened partition ``ktex_pixel`` (``u_pixel0`` to ``u_pixel3``), each with eight ``fakeram7_256x32`` palette buffers. Its ports and cycle rules are given in the interface specification, "Kimball-TEX interface".
 
-The current state is release run R12 (``make -j2 signoff`` in a clean clone of commit 4ab0e75). The partition gave ``SIGNOFF PASS`` in both modes. The top passed every sign-off check but ``record``, because its cell area, setup slack and wire length had moved beyond 2% of the figures recorded from R10, each for the better. R12's own verdict for the top is therefore ``SIGNOFF FAIL`` on that check alone. The top's record was then renewed from R12's own build (``signoff run --record``), and that sign-off gave ``SIGNOFF PASS`` for the top with the record written and not compared.
+Release 1.0 is commit f51235e, built and checked by release run R13 (``make -j2 signoff`` in a clean clone of that commit). Both levels gave ``SIGNOFF PASS`` in both modes, against the record renewed from the release run before it (R12, commit 4ab0e75). Every own check of R13 passed but two. The top's clock routing leaves 1,556 of 4,270 trunk segments outside their cells, and the insertion delay is 423.2 ps against 350 ps. The top's skew (26.9 ps), each partition's skew (29.9 ps) and the store lead (59.3 to 61.9 ps) meet their targets. The design is therefore not signed off.
 
-Every own check of R12 passed but two. The top's clock routing leaves 1,579 of 4,283 trunk segments outside their cells. The clock targets miss on the top's skew (53.4 ps against 30 ps) and on the insertion delay (423.2 ps against 350 ps), while the store lead (60.1 to 64.9 ps) and each partition's skew (29.9 ps) pass.
-
-Commit f51235e adds threshold swaps of the top's early clock branches to the first ECO round. Trial X31 applied them to R12's routed top and measured a skew of 26.9 ps and a store lead of 59.3 to 61.9 ps on the flow's extraction, with the insertion delay unchanged at 423.2 ps. Release run R13 of f51235e is the run that measures the change on sign-off's extraction, and its results are not yet in these notes.
+R13 differs from R12 only in the top's first ECO round, which swaps 35 clock cells of the top's early branches from SLVT to their LVT twins and resets the store chains' lead (trial X31). No cell moved and no wire changed for it. The ECO rounds that follow then rerouted their nets as in R12 (227 and 9 nets, against 227 and 7). Figures below that name R12 describe the same partition and the same placed top, and the same routed top apart from those cell masters and rerouted nets.
 
 Every figure below names the run that made it. Figures marked "own check" were taken with the project's checks from that run's final netlists, databases and extractions.
 
@@ -184,10 +182,10 @@ To the chip's clock tree the block is one sink. Its port budgets count from the 
      - R12 own check at SS, R10 at TT and FF
    * - mean arrival at the top's 2,417 registers, late
      -
-     - 365.2 ps
+     - 372.3 ps
      - 262.7 ps
      - 217.6 ps
-     - R12 own check at SS, R10 at TT and FF
+     - R13 own check at SS, R10 at TT and FF
    * - mean arrival at the top's registers, midway between early and late (sign-off)
      -
      - 335.7 ps
@@ -196,10 +194,10 @@ To the chip's clock tree the block is one sink. Its port budgets count from the 
      - R12
    * - skew among the top's registers
      - 30 ps
-     - 53.4 ps
+     - 26.9 ps
      - 48.5 ps
      - 41.5 ps
-     - R12 own check at SS, R10 at TT and FF
+     - R13 own check at SS, R10 at TT and FF
    * - skew inside each partition (1,914 registers and SRAMs)
      - 30 ps
      - 29.9 ps
@@ -208,10 +206,10 @@ To the chip's clock tree the block is one sink. Its port budgets count from the 
      - R12 own check at SS, R10 at TT and FF
    * - lead of the store macros' clock pins before the top's mean
      - 60 ps within 6 ps at SS
-     - 60.1 to 64.9 ps
+     - 59.3 to 61.9 ps
      - 22.5 to 25.5 ps
      - 20.2 to 22.1 ps
-     - R12 own check at SS, R10 at TT and FF
+     - R13 own check at SS, R10 at TT and FF
    * - worst transition at a pin of the top's tree
      - 60 ps
      - 57.4 ps, no pin over
@@ -513,7 +511,7 @@ Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the
 Open items
 ----------
 
-Two items are open in ``signoff/pending``, and both concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks and made ``make signoff`` end R12 with exit status 2.
+Two items are open in ``signoff/pending``, and both concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks and made ``make signoff`` end R13 with exit status 2.
 
 .. list-table::
    :header-rows: 1
@@ -522,10 +520,10 @@ Two items are open in ``signoff/pending``, and both concern the top's clock. Nei
      - figure
      - run
    * - ``clock_routing_ktex_top``
-     - 1,579 of 4,283 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R10 1,427 of 4,065), because the top routes its trunks with the other nets. Three attempts at routing them first have missed (X18, X26, X27). In X27 the trunk pass left 14 exceptions, all on the store's delay chains, whose 11 to 13 cells stand within 2 um of each other between the store macros, and the full route stalled in the south-west store corner. The ``clk`` port lies on M4, below the trunk layers. On M6 it stopped release run R11's first ECO round.
-     - R12 own check, X27, R11
+     - 1,556 of 4,270 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R12 1,579 of 4,283, R10 1,427 of 4,065), because the top routes its trunks with the other nets. Three attempts at routing them first have missed (X18, X26, X27). In X27 the trunk pass left 14 exceptions, all on the store's delay chains, whose 11 to 13 cells stand within 2 um of each other between the store macros, and the full route stalled in the south-west store corner. The ``clk`` port lies on M4, below the trunk layers. On M6 it stopped release run R11's first ECO round.
+     - R13 own check, X27, R11
    * - ``clock_insertion_ktex_top``
-     - 423.2 ps from ``clk`` to ``u_pixel0/u_unpack.index[17]`` at SS against 350 ps (R10 415.8 ps). About 165 ps lie in the top, five cells from the port to each partition's clock pin, and about 258 ps inside the partition, whose tree takes 8 to 10 levels to its 1,914 registers and SRAMs. The top's registers are balanced to the partitions' registers, so neither share can shrink alone. One attempt at the partition's levels has missed (X19), and trial X31 leaves the insertion delay at 423.2 ps.
-     - R12 own check, X19, X31
+     - 423.2 ps from ``clk`` to ``u_pixel0/u_unpack.index[17]`` at SS against 350 ps (R10 415.8 ps). About 165 ps lie in the top, five cells from the port to each partition's clock pin, and about 258 ps inside the partition, whose tree takes 8 to 10 levels to its 1,914 registers and SRAMs. The top's registers are balanced to the partitions' registers, so neither share can shrink alone. One attempt at the partition's levels has missed (X19), and the threshold swaps of R13 leave the insertion delay at 423.2 ps.
+     - R13 own check, X19
 
-The top's clock transition item is closed in R12, where no pin of the top's tree is over 60 ps at any corner or in either mode. The skew part of the former skew and insertion item is closed in trial X31 (top skew 26.9 ps, store lead 59.3 to 61.9 ps, on the flow's extraction), pending release run R13 of f51235e, which will measure it on sign-off's extraction. In R12 itself the top's skew is 53.4 ps, while the store lead and each partition's skew meet their targets. The partition's clock routing passes in R12 (0 of 2,863 trunk segments outside their cells).
+The top's clock transition item was closed in R12 and stays closed in R13, where no pin of the top's tree is over 60 ps at any corner or in either mode. The top's skew, formerly open with the insertion delay, is closed in R13 (26.9 ps against 53.4 ps in R12). The partition's clock routing passes in R13 (0 of 2,863 trunk segments outside their cells).

@@ -754,3 +754,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - not run
      - 14,262 (5.4% SLVT)
      - ``x31_top_skew_swap.rst``
+   * - R13 (partition), release 1.0
+     - ktex_pixel
+     - f51235e, ``make -j2 signoff`` in a clean clone, eight threads a stage
+     - synthesis to ``SIGNOFF PASS`` with the record passing; figures equal to R12's
+     - +16.1
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,771 (2.1% SLVT)
+     - ``r13_release.rst``
+   * - R13 (top), release 1.0
+     - ktex_top
+     - f51235e, same run
+     - floorplan to ``SIGNOFF PASS`` with the record passing; 35 early-branch clock cells to LVT in ECO round 1; own checks: flat timing (+15.4 / +5.4 ps), scan, reset, layout targets, IR sum, clock transition at every corner and mode (57.4 ps at SS), skew 26.9 ps and store lead 59.3 to 61.9 ps pass; clock routing 1,556 of 4,270 and insertion 423.2 ps fail
+     - +14.7
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,262 (5.4% SLVT)
+     - ``r13_release.rst``
