@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 SIGNOFF_THREADS := 4
 OUT := build/signoff
 
-.PHONY: all model bench mutants early ci signoff views handoff clean $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
+.PHONY: all model bench mutants early ci signoff views handoff pictures clean $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status
 
 all: place-pixel place-top
 
@@ -56,5 +56,13 @@ signoff: $(OUT)/ktex_pixel.status $(OUT)/ktex_top.status views-top
 
 views: handoff
 
+# LAYOUT PICTURES
+# Copies the routed pictures of a finished build into doc/img, for a commit with the run's record.
+pictures:
+	@for level in ktex_pixel ktex_top; do \
+	  test -s build/img/$${level}_routed.png || { echo "pictures: no build/img/$${level}_routed.png"; exit 1; }; \
+	  cp build/img/$${level}_routed.png doc/img/; \
+	done
+
 clean:
-	rm -rf build/flow build/signoff build/automotive
+	rm -rf build/flow build/signoff build/automotive build/img

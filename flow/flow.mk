@@ -86,8 +86,9 @@ $(KTEX_BUILD)/$(1)/4_gpl.odb: $(KTEX_BUILD)/$(1)/3_pdn.odb $(KTEX_ROOT)/flow/glo
 $(KTEX_BUILD)/$(1)/5_place.odb: $(KTEX_BUILD)/$(1)/4_gpl.odb $(KTEX_ROOT)/flow/place.tcl $$($(1)_COMMON)
 	$$(call ktex_stage,$(1),5_place,flow/place.tcl)
 
-$(KTEX_ROOT)/doc/img/$(1)_placed.png: $(KTEX_BUILD)/$(1)/5_place.odb $(KTEX_ROOT)/flow/image.tcl
-	mkdir -p $$(dir $$@)
+# The build writes its pictures under build/img, so a release build leaves the checkout as it
+# was. make pictures copies them to doc/img for a commit.
+$(KTEX_ROOT)/build/img/$(1)_placed.png: $(KTEX_BUILD)/$(1)/5_place.odb $(KTEX_ROOT)/flow/image.tcl
 	$$(call ktex_stage,$(1),image,flow/image.tcl,QT_QPA_PLATFORM=offscreen)
 
 # Stages from the clock tree on load the slow and fast corners together, for setup and hold repair.
@@ -135,7 +136,7 @@ $(KTEX_BUILD)/$(1)/8_final.gds: $(KTEX_BUILD)/$(1)/8_final.def $$($(1)_GDS_INPUT
 	  -rd tech_file=$(KTEX_BUILD)/$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(KTEX_BUILD)/$(1)/logs/8_gds.log 2>&1
 
-$(KTEX_ROOT)/doc/img/$(1)_routed.png: $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_ROOT)/flow/image.tcl
+$(KTEX_ROOT)/build/img/$(1)_routed.png: $(KTEX_BUILD)/$(1)/8_final.odb $(KTEX_ROOT)/flow/image.tcl
 	$$(call ktex_stage,$(1),image_routed,flow/image.tcl,QT_QPA_PLATFORM=offscreen KTEX_IMAGE=routed KTEX_IMAGE_SCALE=$$($(1)_IMAGE_SCALE))
 
 # HAND-OFF
@@ -188,22 +189,22 @@ pdn-pixel: $(KTEX_BUILD)/ktex_pixel/3_pdn.odb
 gpl-pixel: $(KTEX_BUILD)/ktex_pixel/4_gpl.odb
 place-pixel: $(KTEX_BUILD)/ktex_pixel/5_place.odb
 abstract-pixel: $(KTEX_ABSTRACT)
-image-pixel: $(KTEX_ROOT)/doc/img/ktex_pixel_placed.png
+image-pixel: $(KTEX_ROOT)/build/img/ktex_pixel_placed.png
 check-pixel: check-floorplan-ktex_pixel
 cts-pixel: $(KTEX_BUILD)/ktex_pixel/6_cts.odb
 route-pixel: $(KTEX_BUILD)/ktex_pixel/7_route.odb
-final-pixel: $(KTEX_BUILD)/ktex_pixel/8_final.gds $(KTEX_ROOT)/doc/img/ktex_pixel_routed.png
+final-pixel: $(KTEX_BUILD)/ktex_pixel/8_final.gds $(KTEX_ROOT)/build/img/ktex_pixel_routed.png
 views-pixel: $(ktex_pixel_ABSTRACT)
 synth-top: $(ktex_top_NETLIST)
 floorplan-top: $(KTEX_BUILD)/ktex_top/2_floorplan.odb
 pdn-top: $(KTEX_BUILD)/ktex_top/3_pdn.odb
 gpl-top: $(KTEX_BUILD)/ktex_top/4_gpl.odb
 place-top: $(KTEX_BUILD)/ktex_top/5_place.odb
-image-top: $(KTEX_ROOT)/doc/img/ktex_top_placed.png
+image-top: $(KTEX_ROOT)/build/img/ktex_top_placed.png
 check-top: check-floorplan-ktex_top
 cts-top: $(KTEX_BUILD)/ktex_top/6_cts.odb
 route-top: $(KTEX_BUILD)/ktex_top/7_route.odb
-final-top: $(KTEX_BUILD)/ktex_top/8_final.gds $(KTEX_ROOT)/doc/img/ktex_top_routed.png \
+final-top: $(KTEX_BUILD)/ktex_top/8_final.gds $(KTEX_ROOT)/build/img/ktex_top_routed.png \
 	$(KTEX_ROOT)/signoff/ktex_top.sources.toml
 views-top: $(ktex_top_ABSTRACT)
 flow-all: views-pixel views-top final-pixel final-top

@@ -1,4 +1,6 @@
 set stage [expr {[info exists ::env(KTEX_IMAGE)] ? $::env(KTEX_IMAGE) : "placed"}]
+set pictures $::env(KTEX_ROOT)/build/img
+file mkdir $pictures
 read_db $::env(KTEX_BUILD)/$::env(KTEX_LEVEL)/[dict get {placed 5_place.odb routed 8_final.odb} $stage]
 
 # PICTURE
@@ -9,9 +11,9 @@ if {$stage eq "placed"} {
     save_image -resolution 0.25 \
         -display_option {{Nets/Signal} false} -display_option {{Nets/Power} false} \
         -display_option {{Nets/Ground} false} -display_option {{Nets/Clock} false} \
-        $::env(KTEX_ROOT)/doc/img/$::env(KTEX_LEVEL)_placed.png
+        $pictures/$::env(KTEX_LEVEL)_placed.png
 } else {
     save_image -resolution $::env(KTEX_IMAGE_SCALE) \
         -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-        $::env(KTEX_ROOT)/doc/img/$::env(KTEX_LEVEL)_routed.png
+        $pictures/$::env(KTEX_LEVEL)_routed.png
 }
