@@ -104,18 +104,14 @@ proc register_mean {block} {
 # wire from the source unbuffered (226 ps of transition at a store buffer after global route),
 # and that wire's delay does not shrink at FF, where the store was then clocked 66 ps after the
 # registers that drive it.
-# Each new buffer goes in next to the branch's buffer, so delay0 is the buffer nearest the source
-# and its driver is the source. Taken from the newest buffer, the source was the chain's own
-# previous buffer, and the chain closed up on the branch's buffer (each store chain's 10 to 12
-# buffers within 2 um of it in release run R13).
 proc spread_chain {block buffer_name count} {
     set branch [$block findInst $buffer_name]
-    set first [$block findInst ${buffer_name}_delay0]
+    set first [$block findInst ${buffer_name}_delay[expr {$count - 1}]]
     set source [[[[$first findITerm A] getNet] getFirstOutput] getInst]
     set source_box [$source getBBox]
     set branch_box [$branch getBBox]
     for {set index 0} {$index < $count} {incr index} {
-        set fraction [expr {double($index + 1) / ($count + 1)}]
+        set fraction [expr {double($count - $index) / ($count + 1)}]
         set x [expr {[$source_box xMin] + $fraction * ([$branch_box xMin] - [$source_box xMin])}]
         set y [expr {[$source_box yMin] + $fraction * ([$branch_box yMin] - [$source_box yMin])}]
         [$block findInst ${buffer_name}_delay$index] setLocation [expr {round($x)}] [expr {round($y)}]
@@ -131,11 +127,9 @@ proc delay_branch {block buffer_name sink_names offset target cell {trim_cell ""
         set arrival [tcl::mathfunc::max {*}[lmap name $sink_names {pin_arrival $name}]]
         set arrival [expr {$arrival + $offset}]
         # The chain stops at the arrival nearest the target: one more buffer is added only while
-        # it would land closer, judged by the step the last buffer gave. A chain that is trimmed
-        # afterwards stops short of the target instead, since the trim can only add delay.
+        # it would land closer, judged by the step the last buffer gave.
         if {$index > 0} { set step [expr {max($arrival - $previous, 1.0)}] }
-        set reach [expr {$trim_cell eq "" ? $step / 2.0 : $step}]
-        if {$arrival + $reach >= $target || $index >= 24} break
+        if {$arrival + $step / 2.0 >= $target || $index >= 24} break
         set previous $arrival
         set buffer [$block findInst $buffer_name]
         set input [$buffer findITerm A]
