@@ -333,7 +333,7 @@ The lead is a designed offset, set by hold at SS for a register whose output is 
    * - least lead
      - 54.2
 
-The register's clock-to-output about covers the split, so the lead itself carries the hold and its uncertainty, 58 ps, rounded up to 60 ps. Below 54.2 ps such a register misses hold, which sets the tolerance at 6 ps. We hold the lead within 6 ps above the value too, although setup leaves far more room, because a larger lead only spends write-path slack and moves the macros' read data earlier. At a lead of 66 ps the write path keeps 661 ps of derated logic and wire after the 909 ps period, the 27 ps setup uncertainty, the macro's 50 ps setup, the register's clock-to-output (61.1 ps late) and the macro clock's early/late split (48.2 ps, less 4.5 shared), and R9's longest write path took 445 ps. At FF the lead shrinks with the tree to about 40 ps, and hold there rests on the logic ahead of ``wd_in``, which the flat hold check times. In R9 the store's pins led by 32.3 to 35.5 ps after routing, against 63.5 to 66.7 ps when the tree was built on placement estimates, so the lead missed its target. R10 repeated it (27.5 to 32.2 ps). The tree stage sets the lead on placement parasitics, and its mean of the top's registers read 35.7 ps above the flat sign-off mean in both R9 and R10, while its estimate of each store pin read only 1.1 to 4.6 ps above the pin's sign-off arrival and each delay chain stopped 1.5 to 6.7 ps short of its target. From ff9be43 the store branch aimed 28 ps further ahead than the lead on R10's figures, and trial X28, whose partition clock pins on M6 and placement clock layers changed the top's tree, measured leads of 62.6 to 66.5 ps: its estimate read 19.7 to 21.6 ps above the flat lead instead of 28 to 32 ps, and each chain of ``BUFx2`` delay buffers moves its pin by about 16 ps, so a chain that stops on the first arrival past a threshold lands anywhere within that step. The chain now stops at the arrival nearest its target, judged by the last buffer's step, and then swaps its buffers one at a time to the LVT ``BUFx2``, about 4.7 ps each, while the next swap lands nearer; the correlation is 21 ps (``store_lead_correlation`` and ``clock_trim_buffer`` in ``flow/ktex_top/settings.tcl``). On X28's placed top the four chains then stopped 1.9 ps short to 0.9 ps past their targets, which on X28's correlation gives leads of about 58.5 to 62.6 ps (trial X29). The correction is a correlation on one run of the current flow, not a measurement of the final tree, so the flat check still decides, and a change to the top's tree or its routing can move it. Release run R12 measured leads of 60.1 to 64.9 ps. Since f51235e the first ECO round sets the lead again on the routed top's extraction, after the early branches have been raised (below): each store macro's own chain takes LVT cells one at a time, from the macro up, while each brings the lead nearer 60 ps (58.6 to 61.3 ps on the route stage's extraction of trial X31, 59.3 to 61.9 ps flat in release run R13).
+The register's clock-to-output about covers the split, so the lead itself carries the hold and its uncertainty, 58 ps, rounded up to 60 ps. Below 54.2 ps such a register misses hold, which sets the tolerance at 6 ps. We hold the lead within 6 ps above the value too, although setup leaves far more room, because a larger lead only spends write-path slack and moves the macros' read data earlier. At a lead of 66 ps the write path keeps 661 ps of derated logic and wire after the 909 ps period, the 27 ps setup uncertainty, the macro's 50 ps setup, the register's clock-to-output (61.1 ps late) and the macro clock's early/late split (48.2 ps, less 4.5 shared), and R9's longest write path took 445 ps. At FF the lead shrinks with the tree (48.0 to 48.5 ps in release run R13), and hold there rests on the logic ahead of ``wd_in``, which the flat hold check times. In R9 the store's pins led by 32.3 to 35.5 ps after routing, against 63.5 to 66.7 ps when the tree was built on placement estimates, so the lead missed its target. R10 repeated it (27.5 to 32.2 ps). The tree stage sets the lead on placement parasitics, and its mean of the top's registers read 35.7 ps above the flat sign-off mean in both R9 and R10, while its estimate of each store pin read only 1.1 to 4.6 ps above the pin's sign-off arrival and each delay chain stopped 1.5 to 6.7 ps short of its target. From ff9be43 the store branch aimed 28 ps further ahead than the lead on R10's figures, and trial X28, whose partition clock pins on M6 and placement clock layers changed the top's tree, measured leads of 62.6 to 66.5 ps: its estimate read 19.7 to 21.6 ps above the flat lead instead of 28 to 32 ps, and each chain of ``BUFx2`` delay buffers moves its pin by about 16 ps, so a chain that stops on the first arrival past a threshold lands anywhere within that step. The chain now stops at the arrival nearest its target, judged by the last buffer's step, and then swaps its buffers one at a time to the LVT ``BUFx2``, about 4.7 ps each, while the next swap lands nearer; the correlation is 21 ps (``store_lead_correlation`` and ``clock_trim_buffer`` in ``flow/ktex_top/settings.tcl``). On X28's placed top the four chains then stopped 1.9 ps short to 0.9 ps past their targets, which on X28's correlation gives leads of about 58.5 to 62.6 ps (trial X29). The correction is a correlation on one run of the current flow, not a measurement of the final tree, so the flat check still decides, and a change to the top's tree or its routing can move it. Release run R12 measured leads of 60.1 to 64.9 ps. Since f51235e the first ECO round sets the lead again on the routed top's extraction, after the early branches have been raised (below): each store macro's own chain takes LVT cells one at a time, from the macro up, while each brings the lead nearer 60 ps (58.6 to 61.3 ps on the route stage's extraction of trial X31, 59.3 to 61.9 ps flat in release run R13). Each chain's buffers stand within 2 um of the store buffer, in the core's outer rows, because the procedure meant to spread them along the wire from the last repeater takes the chain's own previous buffer as its source. Spread as intended (trial X32), the chain nets ran about 5 um apiece below the trunk layers and raised the top's clock-routing exceptions by 211 at the route stage with timing and lead unchanged, so the release flow keeps the chains as they stand.
 
 At the top the builder's clusters follow an H-tree, which splits a line of registers along one axis only. The east output registers stand in rows along the east edge, and their leaves reached 190 um and 104 ps at SS (run R4). After the tree is built, a leaf whose pins span more than 50 um (half perimeter) is therefore cut in halves along its longer side until each part fits, and each part gets a copy of the leaf buffer on the same input net. A net that feeds leaf buffers and is itself driven by a buffer is cut the same way at 80 um. No level is added, so the tree stays balanced. Nets higher up are not cut, because a part's wire moves to the net above: cut everywhere, the mean latency rose by 79 ps, and the copies on a clock gate's output took it to 368 ps (run X7).
 

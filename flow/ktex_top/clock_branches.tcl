@@ -99,11 +99,12 @@ proc register_mean {block} {
     return [expr {$sum / $count}]
 }
 
-# The chain stands on the line from the source's driver to the branch's buffer, evenly spaced,
-# so that its buffers also repeat the wire. Placed at the branch's buffer, the chain left the
-# wire from the source unbuffered (226 ps of transition at a store buffer after global route),
-# and that wire's delay does not shrink at FF, where the store was then clocked 66 ps after the
-# registers that drive it.
+# Each pass lines the chain up between the newest buffer's driver and the branch's buffer. After
+# the first pass that driver is the chain's own previous buffer, so the chain closes up within
+# 2 um of the branch's buffer (release run R13), and the wire from the port buffer is repeated by
+# repair_clock_nets instead. Spread from its real source, each chain net ran about 5 um below the
+# trunk layers and the top's clock-routing exceptions rose by 211 (trial X32), so this placement
+# is kept.
 proc spread_chain {block buffer_name count} {
     set branch [$block findInst $buffer_name]
     set first [$block findInst ${buffer_name}_delay[expr {$count - 1}]]
