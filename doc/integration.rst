@@ -170,64 +170,60 @@ To the chip's clock tree the block is one sink. Its port budgets count from the 
      - run
    * - transition at the ``clk`` port, rise / fall
      -
-     - 13.0 / 14.0 ps
-     - 9.0 / 9.2 ps
+     - 13.1 / 14.1 ps
+     - 9.1 / 9.3 ps
      - 7.1 / 7.2 ps
-     - R10, own check
+     - R13, probe
    * - insertion delay from the port to the deepest sink
      - 350 ps at SS
      - 423.2 ps
-     - 323.6 ps
-     - 274.3 ps
-     - R12 own check at SS, R10 at TT and FF
+     - 329.1 ps
+     - 278.7 ps
+     - R13, own check
    * - mean arrival at the top's 2,417 registers, late
      -
      - 372.3 ps
-     - 262.7 ps
-     - 217.6 ps
-     - R13 own check at SS, R10 at TT and FF
-   * - mean arrival at the top's registers, midway between early and late (sign-off)
-     -
-     - 335.7 ps
-     - 260.1 ps
-     - 219.3 ps
-     - R12
+     - 286.1 ps
+     - 239.6 ps
+     - R13, own check
    * - skew among the top's registers
      - 30 ps
      - 26.9 ps
-     - 48.5 ps
-     - 41.5 ps
-     - R13 own check at SS, R10 at TT and FF
+     - 27.2 ps
+     - 28.3 ps
+     - R13, own check
    * - skew inside each partition (1,914 registers and SRAMs)
      - 30 ps
      - 29.9 ps
-     - 24.8 ps
-     - 24.3 ps
-     - R12 own check at SS, R10 at TT and FF
+     - 25.3 ps
+     - 24.1 ps
+     - R13, own check
    * - lead of the store macros' clock pins before the top's mean
      - 60 ps within 6 ps at SS
      - 59.3 to 61.9 ps
-     - 22.5 to 25.5 ps
-     - 20.2 to 22.1 ps
-     - R13 own check at SS, R10 at TT and FF
+     - 50.8 to 52.0 ps
+     - 48.0 to 48.5 ps
+     - R13, own check
    * - worst transition at a pin of the top's tree
      - 60 ps
      - 57.4 ps, no pin over
      - 50.1 ps, no pin over
      - 47.0 ps, no pin over
-     - R12, own check
+     - R13, own check
    * - worst transition at a pin of each partition's tree
      - 60 ps
      - 50.1 ps, no pin over
      - 39.6 ps, no pin over
      - 34.9 ps, no pin over
-     - R12, own check
+     - R13, own check
 
-The own-check rows come from ``checks/clock_targets.tcl`` and ``checks/clock_transition.tcl`` as the project's checks run them, flat with both final netlists, each level's extraction and the partition's Liberty view of that corner. The arrivals are late arrivals of the rising edge with the automotive derates in. R12's own checks ran the clock targets at SS only, so the TT and FF figures of those rows are R10's and describe R10's tree, before the top's root stages and trimmed store chains (8853697, 4ab0e75). The transition figures are the same in both modes.
+The own-check rows come from ``checks/clock_targets.tcl`` and ``checks/clock_transition.tcl``, flat with both final netlists, each level's extraction and the partition's Liberty view of that corner. ``make checks`` runs the clock targets at SS only, where the targets are set, so the TT and FF columns of those rows come from the same script run by hand on R13's files with ``KTEX_CORNER`` set to TT or FF. The arrivals are late arrivals of the rising edge with the automotive derates in. The port's transition was read with the clock transition check's set-up. The transition figures are the same in both modes.
 
-In R12 the deepest sink at SS is a register of ``u_pixel0`` (``u_unpack.index[17]``). In R10 it was a palette buffer's clock pin (``u_palette.u_buffer_b2.u_macro/clk``) at TT and FF. The top's widest spread at SS runs from ``u_west.format_valid`` (335.2 ps) to ``u_east.g_pixel[2].pixel_q[26]`` (388.6 ps) in R12. The flat session gives no arrival at the partitions' hierarchical clock pins, so the share of the insertion delay in the top and in the partition is an estimate, about 165 ps in the top and about 258 ps in the partition at SS in R12.
+In R13 the deepest sink is a register of ``u_pixel0`` (``u_unpack.index[17]``) at SS and TT, and a palette buffer's clock pin (``u_palette.u_buffer_b2.u_macro/clk``) at FF. The top's registers spread at SS from ``u_broadcast.row_buffer[441]`` (361.6 ps) to ``u_east.g_pixel[2].pixel_q[26]`` (388.5 ps). The flat session gives no arrival at the partitions' hierarchical clock pins, so the share of the insertion delay in the top and in the partition is an estimate, about 165 ps in the top and about 258 ps in the partition at SS.
 
-The store macros' clock pins are a designed offset, outside the top's skew (Kimball-TEX implementation plan, "Clocks"). They are clocked 60 ps before the mean arrival of the top's registers at SS, within 6 ps, so that the palette register can drive the store's write data against the macros' 50 ps input hold without hold buffers. By design the lead shrinks to about 40 ps at FF, where hold rests on the logic ahead of ``wd_in``. In R12 the lead meets its target at SS (60.1 ps at ``u_store.u_store0`` to 64.9 ps at ``u_store.u_store3``, against a mean of 365.2 ps). In R10 it came out short at every corner, because the tree set it against a mean estimated on placement parasitics. Hold at the top passes on every path in R12, the worst at +6.9 ps at FF in sign-off and +4.4 ps in flat timing.
+Sign-off counts the port budgets from the top's register whose arrival lies nearest the mean, halfway between early and late arrival: ``u_store.held_beat[261]`` at SS, ``u_west.quad_q[43]`` at TT and ``u_west.quad_q[168]`` at FF in R13's mode ``func``.
+
+The store macros' clock pins are a designed offset, outside the top's skew (Kimball-TEX implementation plan, "Clocks"). They are clocked 60 ps before the mean arrival of the top's registers at SS, within 6 ps, so that the palette register can drive the store's write data against the macros' 50 ps input hold without hold buffers. The lead shrinks at the faster corners, to 48.0 to 48.5 ps at FF in R13, where hold rests on the logic ahead of ``wd_in``. Hold at the top passes on every path in R13, the worst at +6.0 ps at FF in sign-off and +5.4 ps in flat timing.
 
 Reset
 -----
@@ -270,7 +266,7 @@ After reset the sender keeps the rules of section "Rules for the sender": commit
 Port budgets
 ------------
 
-Every input and output delay counts from the clock arrival at the top's register nearest the mean arrival of its registers, at every corner (``at_mean_arrival`` in the sign-off's SDC procedures). In R12 sign-off took ``u_west.shared_q[457]`` at 335.7 ps as the reference at SS (see "Clock"). The project's flat timing, with its own arrivals, counted from ``u_west.shared_q[340]`` at SS and ``u_west.shared_q[284]`` at FF in R12. The budgets are shares of the period that the chip's side of each path may spend.
+Every input and output delay counts from the clock arrival at the top's register nearest the mean arrival of its registers, at every corner (``at_mean_arrival`` in the sign-off's SDC procedures). In R13 sign-off took ``u_store.held_beat[261]`` as the reference at SS (see "Clock"). The project's flat timing, with its own arrivals, counted from ``u_east.g_pixel[3].pixel_q[39]`` at SS and ``u_west.palette_q[99]`` at FF in R13. The budgets are shares of the period that the chip's side of each path may spend.
 
 .. list-table::
    :header-rows: 1
