@@ -776,3 +776,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,262 (5.4% SLVT)
      - ``r13_release.rst``
+   * - X32
+     - ktex_top
+     - ac30e76, R13's placed top and partition views, tree stage to the first ECO round's skew report, six threads a stage
+     - route: store chains spread along their wire (8 to 10 buffers about 5 um apart, R13 10 to 12 within 2 um); clock routing 1,724 of 4,780 segments outside their cells at the route stage (R13 1,513 of 4,294); store lead 57.9 to 61.9 ps after the ECO round's correction; not kept (reverted in 831dc7e)
+     - +11.2 (route stage, flow's extraction)
+     - 0
+     - +1.2 (route stage)
+     - none
+     - 0 after the repair route
+     - 14,113 (tree stage, 5.0% SLVT)
+     - ``x32_top_store_chains_spread.rst``
+   * - X33
+     - ktex_top
+     - ac30e76 with ``x33_chain_stop_rule.patch`` and ``KTEX_TRUNK_FIRST=1``, R13's placed top and partition views, eight threads a stage
+     - fourth attempt at the top's clock routing: every trunk cell with two free landings; trunk pass 23 violations after 65 passes; strays pass ``clock_routing`` 17 exceptions in 5,949 segments (``clk`` port 3, store chains 13, one repeater); full route 262 violations after seven passes, then ``DRT-0206`` on ``clk``
+     - +15.2 (tree stage)
+     - 0
+     - +3.5 (tree stage)
+     - 0 at global route
+     - 262 (stopped)
+     - not read
+     - ``x33_top_trunk_pass_spread_chains.rst``

@@ -29,7 +29,7 @@ Strays pass: 10 nets strayed into other trunk cells, 7 still did after 58 passes
    clock_routing: ktex_top: trunk on M6-M7, 143 trunk nets, 5949 segments, 3968 of them pin access, 17 exceptions
    clock_routing: ktex_top: FAIL
 
-Three exceptions lie on ``clk`` at its port (an M5 wire, a VIA45 and a VIA56) and 14 on five chain nets (``clknet_clkbuf_store_3_delay3``, ``_3_delay4``, ``_3_delay5``, ``_2_delay4`` and ``_1_delay5``) and one repeater net.
+Three exceptions lie on ``clk`` at its port (an M5 wire, a VIA45 and a VIA56), 13 on five chain nets (``clknet_clkbuf_store_3_delay3``, ``_3_delay4``, ``_3_delay5``, ``_2_delay4`` and ``_1_delay5``) and one on a repeater net (``net16481``).
 
 Full route::
 
