@@ -516,8 +516,8 @@ Two items are open in ``signoff/pending``, and both concern the top's clock. Nei
      - figure
      - run
    * - ``clock_routing_ktex_top``
-     - 1,556 of 4,270 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R12 1,579 of 4,283, R10 1,427 of 4,065), because the top routes its trunks with the other nets. Three attempts at routing them first have missed (X18, X26, X27). In X27 the trunk pass left 14 exceptions, all on the store's delay chains, whose 11 to 13 cells stand within 2 um of each other between the store macros, and the full route stalled in the south-west store corner. The ``clk`` port lies on M4, below the trunk layers. On M6 it stopped release run R11's first ECO round.
-     - R13 own check, X27, R11
+     - 1,556 of 4,270 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R12 1,579 of 4,283, R10 1,427 of 4,065), because the top routes its trunks with the other nets. Four attempts at routing them first have missed (X18, X26, X27, X33). In X33, with the store's delay chains spread so that every trunk cell had free landings, the strays pass left 17 exceptions, 3 at the ``clk`` port and 13 on chain nets under the grid's straps, and the full route stopped on ``DRT-0206`` at ``clk``. The ``clk`` port lies on M4, below the trunk layers. On M6 it stopped release run R11's first ECO round.
+     - R13 own check, X33, R11
    * - ``clock_insertion_ktex_top``
      - 423.2 ps from ``clk`` to ``u_pixel0/u_unpack.index[17]`` at SS against 350 ps (R10 415.8 ps). About 165 ps lie in the top, five cells from the port to each partition's clock pin, and about 258 ps inside the partition, whose tree takes 8 to 10 levels to its 1,914 registers and SRAMs. The top's registers are balanced to the partitions' registers, so neither share can shrink alone. One attempt at the partition's levels has missed (X19), and the threshold swaps of R13 leave the insertion delay at 423.2 ps.
      - R13 own check, X19

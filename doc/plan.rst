@@ -313,7 +313,7 @@ Clock trunks are routed before every other net, in a stage of their own. The oth
 
 The partitions' clock pins are not left to the tree builder. On its macro tree they sat with the top's clock gates, and the builder delayed the gates by the partitions' internal insertion (about 190 ps at SS), which put the top's registers about 90 ps after the partitions' registers and called for 3,141 hold buffers (run T5). The pins are taken off before the tree is built and get a tree of their own afterwards: a buffer at the spine's centre, fed from the clock port's buffer, drives one buffer above each partition column, and each of those drives the two clock pins of its column. The four pins are then clocked within 1 ps of each other, and a partition's registers land near the mean arrival of the top's registers (run T6).
 
-The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean. A branch's delay buffers are spaced evenly along the line from the port buffer to the branch's own buffer, so that they also repeat that wire. Stacked at the store, they left the wire unbuffered, and since its delay does not shrink at FF the store was then clocked 66 ps after its palette register there (trial T9).
+The store macros hold every input for 50 ps. Their clock pins get the same treatment as the partitions': a buffer beside each pin, fed from the clock port's buffer, and delay buffers ahead of it until the pin is clocked 60 ps (at SS) before the mean arrival of the top's registers. The palette register beside the store then drives the write data without hold buffers, and the write path gives up the 60 ps. Delay buffers ahead of the partitions' centre buffer likewise bring the partitions' registers to the top's mean. Before the branches' buffers are connected, ``repair_clock_nets`` repeats the long wire from the port buffer, so that its delay, which does not shrink at FF, stays small (with the wire unbuffered the store was clocked 66 ps after its palette register at FF in trial T9). The delay buffers then stand beside the branch's own buffer (see below for why they stay there).
 
 The lead is a designed offset, set by hold at SS for a register whose output is wired straight to ``wd_in``:
 
