@@ -798,3 +798,25 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 262 (stopped)
      - not read
      - ``x33_top_trunk_pass_spread_chains.rst``
+   * - R14 (partition)
+     - ktex_pixel
+     - 831dc7e (release 1.0's flow, pictures under ``build/img``), ``make -j2 signoff`` in a clean clone, eight threads a stage
+     - synthesis to ``SIGNOFF PASS`` with the record passing; every figure equal to R13's
+     - +16.1
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,771 (2.1% SLVT)
+     - ``r14_release.rst``
+   * - R14 (top)
+     - ktex_top
+     - 831dc7e, same run
+     - floorplan to ``SIGNOFF PASS`` with the record passing; final DEF, netlist, sign-off figures and own-check lines equal to R13's (clock routing 1,556 of 4,270 and insertion 423.2 ps fail); hand-off manifests name 831dc7e without ``-dirty``
+     - +14.7
+     - 0
+     - +6.0 (FF)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,262 (5.4% SLVT)
+     - ``r14_release.rst``
