@@ -502,7 +502,7 @@ Hand-off
 
 Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the stage that made it and the checkout's commit, which is marked ``-dirty`` when the checkout has changes. The top's manifest also names the four partition views that the top was built on, with their checksums. The target first removes both old folders and checks every input. It fails with the file named, and hands nothing over, when a view is missing or empty, when a view, report or extraction is older than its level's final database, or when the top's database, LEF or Liberty view is older than a partition view. The hand-off SDC sources ``/opt/signoff/sdc.tcl``, so a reader of it needs the installed ``signoff`` command.
 
-``make handoff`` in R12's checkout, after the run, collected 14 files for the partition and 18 for the top (four of them rows that point to the partition's views). Each manifest names the commit 4ab0e75 with a ``-dirty`` mark, because the release build writes the layout pictures under ``doc/img`` and R12's differ from those committed before it, and the record renewal rewrote ``runs/signoff.csv`` in that checkout. A checkout whose committed pictures are the run's own stays clean.
+``make handoff`` after release run R14 (a clean clone of 831dc7e, which builds release 1.0's databases) collected 14 files for the partition and 18 for the top (four of them rows that point to the partition's views), and both manifests name the commit 831dc7e without a ``-dirty`` mark. Since 21bbe75 the build writes its layout pictures under ``build/img``, so a release build leaves its checkout clean. R13's manifests named f51235e with a ``-dirty`` mark, because that build rewrote a committed picture.
 
 Open items
 ----------

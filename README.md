@@ -4,7 +4,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: release 1.0 (commit f51235e, release run R13). Both levels give `SIGNOFF PASS`, but the design is not signed off, because the top's clock routing and the clock insertion delay stay open.** Release run R13 (`make -j2 signoff` from a clean clone of f51235e, untouched to its end, runs/r13_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and the top `ktex_top` in both modes, against the record renewed from release run R12. Flat timing, scan shift, the reset check, the layout targets, the IR sum, clock transition at every tree pin of both levels at every corner and mode (top worst 57.4 ps at SS, none over 60 ps), the partition's clock routing (0 of 2,863 trunk segments outside their cells), the skew of every level (top 26.9 ps, partitions 29.9 ps) and the store macros' designed clock lead (59.3 to 61.9 ps against 60 within 6) pass in R13. The top's skew passes since f51235e, whose first ECO round swaps 35 early-branch clock cells from SLVT to their same-footprint LVT twins (trial X31, runs/x31_top_skew_swap.rst; R12: 53.4 ps). Two own checks fail, so `make signoff` exits 2. The top's clock-routing report keeps 1,556 of 4,270 segments outside their cells after three attempts at routing the top's trunks first (X18, X26, X27). The insertion delay is 423.2 ps against 350 ps, about 165 ps at the top and 258 ps inside the partition, after one attempt at the partition's levels (X19). Both stay in [signoff/pending](signoff/pending) with their figures and causes. The commits after f51235e change documents, run records, the layout picture and the own-check rows of signoff/pending only. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze").
+**Status: release 1.0 (commit f51235e, release run R13). Both levels give `SIGNOFF PASS`, but the design is not signed off, because the top's clock routing and the clock insertion delay stay open.** Release run R13 (`make -j2 signoff` from a clean clone of f51235e, untouched to its end, runs/r13_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and the top `ktex_top` in both modes, against the record renewed from release run R12. Flat timing, scan shift, the reset check, the layout targets, the IR sum, clock transition at every tree pin of both levels at every corner and mode (top worst 57.4 ps at SS, none over 60 ps), the partition's clock routing (0 of 2,863 trunk segments outside their cells), the skew of every level (top 26.9 ps, partitions 29.9 ps) and the store macros' designed clock lead (59.3 to 61.9 ps against 60 within 6) pass in R13. The top's skew passes since f51235e, whose first ECO round swaps 35 early-branch clock cells from SLVT to their same-footprint LVT twins (trial X31, runs/x31_top_skew_swap.rst; R12: 53.4 ps). Two own checks fail, so `make signoff` exits 2. The top's clock-routing report keeps 1,556 of 4,270 segments outside their cells after four attempts at routing the top's trunks first (X18, X26, X27, X33). The insertion delay is 423.2 ps against 350 ps, about 165 ps at the top and 258 ps inside the partition, after one attempt at the partition's levels (X19). Both stay in [signoff/pending](signoff/pending) with their figures and causes. After f51235e the build writes its layout pictures under `build/img` instead of `doc/img` (21bbe75), and the other commits change documents, run records, comments and the rows of signoff/pending. Release run R14 (`make -j2 signoff` in a clean clone of 831dc7e, runs/r14_release.rst) gave R13's results exactly, with the same final DEF and netlist, sign-off figures and own-check lines, and its hand-off manifests name 831dc7e without a `-dirty` mark. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 | clock skew among the balanced sinks of a level | 30 ps | 29.9 ps flat | 26.9 ps flat (R12: 53.4 ps) | R13, own check |
 | store macros' designed clock lead | 60 ps within 6 ps | | 59.3 to 61.9 ps flat | R13, own check |
 | insertion delay, top port to any register | 350 ps | | 423.2 ps flat | R13, own check; X19 |
-| clock trunks on M5-M6 / M6-M7 | no exception | 0 of 2,863 segments | 1,556 of 4,270 segments (X27: trunk pass at 14, all on the store's delay chains, full route stalled) | R13, own check; X27 |
+| clock trunks on M5-M6 / M6-M7 | no exception | 0 of 2,863 segments | 1,556 of 4,270 segments (X33: strays pass at 17, on the clk port and the store's delay chains, full route stopped) | R13, own check; X33 |
 | cells | 40,000 / 24,000 | 31,771 routed, 28,230 synthesized | 14,262 routed, 6,659 synthesized | R13 |
 | SLVT share | <= 28% | 2.1% | 5.4% | R13, own check |
 | partition utilization | 54% | 53.7% | | R13, own check |
@@ -36,7 +36,7 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 | mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R13 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R13 is `make -j2 signoff` in a fresh clone of f51235e, untouched from synthesis to the own checks; R12 (4ab0e75) is the release run before it. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The routed pictures are R13's for the top and R12's for the partition, which R13 rebuilt unchanged.
+R13 is `make -j2 signoff` in a fresh clone of f51235e, untouched from synthesis to the own checks; R12 (4ab0e75) is the release run before it. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The routed pictures are R13's for the top and R12's for the partition, which R13 and R14 rebuilt byte for byte. After a release build, `make pictures` copies the build's pictures from `build/img` to `doc/img` for a commit.
 
 ## Tools
 
