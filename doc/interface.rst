@@ -8,7 +8,7 @@ This note gives everything that can be seen at the ports. A testbench written fr
 Conventions
 -----------
 
-Every port is synchronous to the rising edge of ``clk``. An input is *taken at edge k* when it is sampled by the rising edge k. All times below count edges, and "cycle k" is the clock period that follows edge k. A result that is taken by the east receiver at edge k+12 was produced by a beat taken at edge k.
+Every port is synchronous to the rising edge of ``clk``. An input is *taken at edge k* when it is sampled by the rising edge k. All times below count edges, and "cycle k" is the clock period that follows edge k. A result that is taken by the east receiver at edge k+12 was produced by a beat taken at edge k. ``clk`` may stop, high or low, at any time; the block keeps its state while it is stopped.
 
 Ports of ``ktex_top``
 ---------------------
@@ -239,7 +239,7 @@ Quads taken before a commit use the old active palette and formats, and quads ta
 
 Loading a palette takes 256 cycles. For a commit taken at edge n, the load reads the palette store row by row, with row r (entries 16r to 16r+15) read at edge n+1+16r, r = 0..15. A palette-data write that reaches the store before the edge at which its row is read is seen by the load, and one that reaches it at or after that edge is not (see the palette store below). Entry e is written into the idle buffer at edge n+4+e, so entry 255 is written at n+259. A quad taken after a commit at n+256 is the first that can read the buffer, and it finds every entry loaded.
 
-After reset both buffers are undefined, and the pending configuration is palette 0, 1-bit indices, RGB565. The first commit after reset loads the first palette, and the draw that uses it starts at the second commit. Quads taken before the second commit after reset read an undefined palette: their results are undefined, but ``east_valid`` is exact for them.
+After reset both buffers are undefined, and the pending configuration is palette 0, 1-bit indices, RGB565. The first commit after reset loads the first palette, and the draw that uses it starts at the second commit. Quads taken before the second commit after reset read an undefined palette: their results are undefined, but ``east_valid`` is exact for them. A pixel that reads an undefined entry is undefined; the other pixels of its quad are exact.
 
 Palette store
 -------------
@@ -323,7 +323,7 @@ For every commit at least 256 cycles after the one before it, these rules reduce
 Reset
 -----
 
-``rst_n`` is synchronous and active low. Its minimum length is 4 cycles (4 consecutive edges at which it is sampled low). The partitions take a copy of ``rst_n`` delayed by one register, so for a reset sampled low at edges a to b, the top is in reset at edges a to b and the partitions at edges a+1 to b+1. Two cycles clear the pipeline. The other two leave room in the reset distribution.
+``rst_n`` is synchronous and active low. Its minimum length is 4 cycles (4 consecutive edges at which it is sampled low). The partitions take a copy of ``rst_n`` delayed by one register, so for a reset sampled low at edges a to b, the top is in reset at edges a to b and the partitions at edges a+1 to b+1. Two cycles clear the pipeline. The other two leave room in the reset distribution. After power-up the block must be reset before its first beat.
 
 .. list-table::
    :header-rows: 1
@@ -413,4 +413,4 @@ Partition p takes pixel p of a quad taken at edge k on ``pix_*`` at edge k+1, an
 Scan
 ----
 
-Every register is on one of 20 scan chains, 4 in the top and 4 in each partition (``scan_in[4p+7:4p+4]`` and ``scan_out[4p+7:4p+4]`` for partition p, bits 3:0 for the top). With ``scan_en`` high, each chain shifts one bit an edge of ``tclk``. The chains are inserted in layout and their order is given by the hand-off netlist. Scan flops of this library have an inverted output, so a chain can invert the data that it shifts. In the RTL ``scan_out`` is tied low. In the layout each ``scan_out`` bit passes an AND with ``scan_en`` beside its pin, so it stays low while ``scan_en`` is low.
+Every register is on one of 20 scan chains, 4 in the top and 4 in each partition (``scan_in[4p+7:4p+4]`` and ``scan_out[4p+7:4p+4]`` for partition p, bits 3:0 for the top). With ``scan_en`` high, each chain shifts one bit an edge of ``tclk``. The chains are inserted in layout and their order is given by the hand-off netlist. Scan flops of this library have an inverted output, so a chain can invert the data that it shifts. In the RTL ``scan_out`` is tied low. In the layout each ``scan_out`` bit passes an AND with ``scan_en`` beside its pin, so it stays low while ``scan_en`` is low. A scan shift can write the palette store and buffers, so after scan the block must be reset and its palettes written again.
