@@ -68,7 +68,7 @@ check-reset-x: $(KTEX_CELL_MODELS)
 	  grep -q '^reset_x: PASS' $(KTEX_CHECKS)/reset_x/simulation.log)
 
 # FLAT TIMING
-# Setup at the slow corner and hold at the fast one, in both modes of the top.
+# Setup at the slow corner, hold at the slow and fast corners, in both modes of the top.
 KTEX_VIEW_SS := slow
 KTEX_VIEW_TT := typ
 KTEX_VIEW_FF := fast
@@ -76,14 +76,15 @@ ktex_flat_inputs = KTEX_TOP_NETLIST=$(KTEX_FINAL_NETLIST_ktex_top) KTEX_PIXEL_NE
 	KTEX_TOP_SPEF=$(KTEX_SPEF_ktex_top_$(1)) KTEX_PIXEL_SPEF=$(KTEX_SPEF_ktex_pixel_$(1)) \
 	KTEX_PIXEL_VIEW=$(KTEX_BUILD)/ktex_pixel/ktex_pixel_$(KTEX_VIEW_$(1)).lib
 
-KTEX_FLAT_TIMING := $(foreach corner,SS FF,$(foreach mode,$(KTEX_MODES),check-flat-timing-$(corner)-$(mode)))
+KTEX_FLAT_TIMING := $(foreach mode,$(KTEX_MODES),check-flat-timing-SS-$(mode)-setup check-flat-timing-SS-$(mode)-hold \
+	check-flat-timing-FF-$(mode)-hold)
 .PHONY: check-flat-timing $(KTEX_FLAT_TIMING)
 check-flat-timing: $(KTEX_FLAT_TIMING)
 
 $(KTEX_FLAT_TIMING): check-flat-timing-%:
-	$(call ktex_check,flat_timing_$*,KTEX_CORNER=$(word 1,$(subst -, ,$*)) KTEX_MODE=$(word 2,$(subst -, ,$*)) \
-	  $(call ktex_flat_inputs,$(word 1,$(subst -, ,$*))) KTEX_REPORT=$(KTEX_CHECKS)/flat_timing_$*.rpt \
-	  sta -no_init -no_splash -exit checks/flat_timing.tcl)
+	$(call ktex_check,flat_timing_$(subst -,_,$*),KTEX_CORNER=$(word 1,$(subst -, ,$*)) KTEX_MODE=$(word 2,$(subst -, ,$*)) \
+	  KTEX_ANALYSIS=$(word 3,$(subst -, ,$*)) $(call ktex_flat_inputs,$(word 1,$(subst -, ,$*))) \
+	  KTEX_REPORT=$(KTEX_CHECKS)/flat_timing_$(subst -,_,$*).rpt sta -no_init -no_splash -exit checks/flat_timing.tcl)
 
 # CLOCK ROUTING
 KTEX_CLOCK_ROUTING := $(addprefix check-clock-routing-,$(KTEX_LEVELS))

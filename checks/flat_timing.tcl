@@ -1,8 +1,12 @@
 set check flat_timing
 source checks/flat_design.tcl
-set report_file [expr {[info exists ::env(KTEX_REPORT)] ? $::env(KTEX_REPORT) : "build/checks/flat_timing_${corner}_${mode}.rpt"}]
-set side [expr {$corner eq "FF" ? "min" : "max"}]
-set analysis [expr {$side eq "min" ? "hold" : "setup"}]
+set analysis [expr {[info exists ::env(KTEX_ANALYSIS)] ? $::env(KTEX_ANALYSIS) : ""}]
+if {$analysis ni {setup hold}} {
+    puts "$check: $corner $mode: FAIL, analysis '$analysis' is neither setup nor hold"
+    exit 1
+}
+set side [expr {$analysis eq "hold" ? "min" : "max"}]
+set report_file [expr {[info exists ::env(KTEX_REPORT)] ? $::env(KTEX_REPORT) : "build/checks/flat_timing_${corner}_${mode}_${analysis}.rpt"}]
 
 # ANNOTATION
 # Extraction gives every loaded net parasitics, so a driver without them means a SPEF that doesn't fit
@@ -46,7 +50,7 @@ report_checks -path_delay $side -group_path_count 10 -fields {slew cap fanout} -
 set summary [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, %d violating endpoints, %d pins without parasitics" $corner $mode $analysis $wns $tns $violators $unannotated]
 puts "$check: $summary; report $report_file"
 if {$wns < 0 || $unannotated > 0} {
-    puts "$check: $corner $mode: FAIL"
+    puts "$check: $corner $mode $analysis: FAIL"
     exit 1
 }
-puts "$check: $corner $mode: PASS"
+puts "$check: $corner $mode $analysis: PASS"

@@ -88,16 +88,20 @@ foreach inst [$block getInsts] {
 verdict [expr {$intruders == 0}] "$intruders cells inside a $macro_halo um macro halo"
 
 # UTILIZATION
+# The clock tree, hold and ECO buffers add 1.1 points after placement, so the placed partition is held
+# to the routed band of 53.5% to 54.5% less that growth.
+set placed_low 52.4
+set placed_high 53.4
 set area 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set area [expr {$area + double([$box getDX]) * [$box getDY]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
-set measured [expr {$area / $core_area}]
+set measured [expr {100 * $area / $core_area}]
 if {$level eq "ktex_pixel"} {
-    verdict [expr {abs($measured - $utilization) <= 0.06}] \
-        [format "utilization %.1f%%, target %.0f%% within 6 points" [expr {100 * $measured}] [expr {100 * $utilization}]]
+    verdict [expr {$measured >= $placed_low && $measured <= $placed_high}] \
+        [format "utilization %.2f%%, placed band %.1f%% to %.1f%%" $measured $placed_low $placed_high]
 }
 
 # PIN SIDES

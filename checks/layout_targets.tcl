@@ -1,8 +1,8 @@
 set check layout_targets
 set level $::env(KTEX_LEVEL)
 set database [expr {[info exists ::env(KTEX_DATABASE)] ? $::env(KTEX_DATABASE) : "$::env(KTEX_BUILD)/$level/8_final.odb"}]
-set utilization_target 54.0
-set utilization_tolerance 6.0
+set utilization_low 53.5
+set utilization_high 54.5
 set channel_limit 12.0
 set slvt_limit 28.0
 
@@ -51,13 +51,12 @@ if {$cells == 0} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core. Tree, repair and hold buffers grow the 54% that the outline
-# was sized for, so the routed figure may lie up to six points either side.
+# Cells, taps and macros over the core, in the band that the partition's die-area goal was sized for.
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
 if {$level eq "ktex_pixel"} {
-    verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-        [format "utilization %.1f%% (target %.0f%% within %.0f points)" $utilization $utilization_target $utilization_tolerance]
+    verdict [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+        [format "utilization %.2f%% (%.1f%% to %.1f%%)" $utilization $utilization_low $utilization_high]
 } else {
     puts [format "$check: $level: utilization %.1f%% (no target at the top)" $utilization]
 }

@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # OUTLINE
-# The core is sized for 54% utilization with flops counted as their scan twins.
+# The core holds the counted area at the utilization setting, with flops counted as their scan twins.
+# Taps, buffers, the clock tree and hold repair come later and bring the routed partition to 54%.
 # Its aspect ratio stays that of the spine-facing plan (130 x 82 um), and its height leaves the macro row on top.
 set macros {}
 set macro_area 0.0
