@@ -127,4 +127,4 @@ check-ir-budget:
 
 # ALL CHECKS
 .PHONY: checks
-checks: check-scan-shift check-reset-x check-flat-timing check-clock-routing check-clock-transition check-targets
+checks: check-floorplan-ktex_pixel check-scan-shift check-reset-x check-flat-timing check-clock-routing check-clock-transition check-targets
