@@ -3,7 +3,7 @@ Kimball-TEX integration notes
 
 Kimball-TEX (``ktex_top``) is the palette texture sampler of one shader core, and the GPU carries two of them. Both are the same hardened block with the same views. It is built for ASAP7 at 1.1 GHz (909 ps) and signed off at SS (0.63 V, 100 C) with the automotive derates of an AEC-Q100 Grade 2 part. The block contains the palette store (four ``fakeram_256x128`` macros) and four placed copies of the hardened partition ``ktex_pixel`` (``u_pixel0`` to ``u_pixel3``), each with eight ``fakeram7_256x32`` palette buffers. Its ports and cycle rules are given in the interface specification, "Kimball-TEX interface".
 
-Release 1.0 is commit f51235e, built and checked by release run R13 (``make -j2 signoff`` in a clean clone of that commit). Both levels gave ``SIGNOFF PASS`` in both modes, against the record renewed from the release run before it (R12, commit 4ab0e75). Every own check of R13 passed but two. The top's clock routing leaves 1,556 of 4,270 trunk segments outside their cells, and the insertion delay is 423.2 ps against 350 ps. The top's skew (26.9 ps), each partition's skew (29.9 ps) and the store lead (59.3 to 61.9 ps) meet their targets. The design is therefore not signed off.
+The block is built and checked by release run R15 (``make -j2 signoff`` in a clean clone of commit 42db547). Both levels gave ``SIGNOFF PASS`` in both modes. Every own check passed but two. The top's clock routing leaves 1,556 of 4,270 trunk segments outside their cells, and the insertion delay is 423.2 ps against 350 ps. The top's skew (26.9 ps), each partition's skew (29.9 ps) and the store lead (59.3 to 61.9 ps) meet their targets. The design is therefore not signed off. R15 builds the layout of release 1.0 (commit f51235e, release run R13): the routed pictures of both levels are identical, and every sign-off figure and own-check figure that both runs report is R13's. Figures below that name R13 describe the R15 databases.
 
 R13 differs from R12 only in the top's first ECO round, which swaps 35 clock cells of the top's early branches from SLVT to their LVT twins and resets the store chains' lead (trial X31). No cell moved and no wire changed for it. The ECO rounds that follow then rerouted their nets as in R12 (227 and 9 nets, against 227 and 7). Figures below that name R12 describe the same partition and the same placed top, and the same routed top apart from those cell masters and rerouted nets.
 
@@ -310,21 +310,29 @@ A min delay of 0 means that the chip may change an input at the reference arriva
      - ``shift``
      - run
    * - sign-off setup at SS
-     - +30.5 ps
+     - +14.7 ps
      - +4,650.1 ps
-     - R12
+     - R15
+   * - sign-off hold at SS
+     - +21.4 ps
+     - +21.4 ps
+     - R15
    * - sign-off hold at FF
-     - +6.9 ps
-     - +6.9 ps
-     - R12
+     - +6.0 ps
+     - +6.0 ps
+     - R15
    * - flat setup at SS, both netlists
-     - +30.8 ps
+     - +15.4 ps
      - +4,652.3 ps
-     - R12, own check
+     - R15, own check
+   * - flat hold at SS, both netlists
+     - +21.4 ps
+     - +21.4 ps
+     - R15, own check
    * - flat hold at FF, both netlists
-     - +4.4 ps
-     - +4.4 ps
-     - R12, own check
+     - +5.4 ps
+     - +5.4 ps
+     - R15, own check
 
 The SDC sources two files by path: the automotive set-up at ``build/automotive/ktex_top.tcl``, relative to the working directory, and the sign-off's SDC procedures in ``/opt/signoff/sdc.tcl``, which define ``at_mean_arrival``. That procedure finds the reference register only when ``::clock_tree_built`` is set before the SDC is read. It then propagates the clocks. Without it the delays count from the ideal edge at the port, which is not how the block was signed off. The chip leaves ``::ktex_port_reference`` and ``::ktex_abstract`` unset. The first names the reference register for the project's flat timing, and the second leaves out the driving cells when the views are written (see "Views").
 
@@ -502,12 +510,12 @@ Hand-off
 
 Each folder's ``manifest.csv`` gives every file's name, view, size, SHA-256, the stage that made it and the checkout's commit, which is marked ``-dirty`` when the checkout has changes. The top's manifest also names the four partition views that the top was built on, with their checksums. The target first removes both old folders and checks every input. It fails with the file named, and hands nothing over, when a view is missing or empty, when a view, report or extraction is older than its level's final database, or when the top's database, LEF or Liberty view is older than a partition view. The hand-off SDC sources ``/opt/signoff/sdc.tcl``, so a reader of it needs the installed ``signoff`` command.
 
-``make handoff`` after release run R14 (a clean clone of 831dc7e, which builds release 1.0's databases) collected 14 files for the partition and 18 for the top (four of them rows that point to the partition's views), and both manifests name the commit 831dc7e without a ``-dirty`` mark. Since 21bbe75 the build writes its layout pictures under ``build/img``, so a release build leaves its checkout clean. R13's manifests named f51235e with a ``-dirty`` mark, because that build rewrote a committed picture.
+``make handoff`` after release run R15 collected 14 files for the partition and 18 for the top (four of them rows that point to the partition's views), and both manifests name the commit 42db547 without a ``-dirty`` mark.
 
 Open items
 ----------
 
-Two items are open in ``signoff/pending``, and both concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks and made ``make signoff`` end R13 with exit status 2.
+Two items are open in ``signoff/pending``, and both concern the top's clock. Neither is a check of sign-off itself, but both fail among the project's own checks and made ``make signoff`` end R15 with exit status 2.
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +525,9 @@ Two items are open in ``signoff/pending``, and both concern the top's clock. Nei
      - run
    * - ``clock_routing_ktex_top``
      - 1,556 of 4,270 clock trunk segments lie on M2 to M5 outside a connected cell's footprint (R12 1,579 of 4,283, R10 1,427 of 4,065), because the top routes its trunks with the other nets. Four attempts at routing them first have missed (X18, X26, X27, X33). In X33, with the store's delay chains spread so that every trunk cell had free landings, the strays pass left 17 exceptions, 3 at the ``clk`` port and 13 on chain nets under the grid's straps, and the full route stopped on ``DRT-0206`` at ``clk``. The ``clk`` port lies on M4, below the trunk layers. On M6 it stopped release run R11's first ECO round.
-     - R13 own check, X33, R11
+     - R15 own check, X33, R11
    * - ``clock_insertion_ktex_top``
      - 423.2 ps from ``clk`` to ``u_pixel0/u_unpack.index[17]`` at SS against 350 ps (R10 415.8 ps). About 165 ps lie in the top, five cells from the port to each partition's clock pin, and about 258 ps inside the partition, whose tree takes 8 to 10 levels to its 1,914 registers and SRAMs. The top's registers are balanced to the partitions' registers, so neither share can shrink alone. One attempt at the partition's levels has missed (X19), and the threshold swaps of R13 leave the insertion delay at 423.2 ps.
-     - R13 own check, X19
+     - R15 own check, X19
 
-The top's clock transition item was closed in R12 and stays closed in R13, where no pin of the top's tree is over 60 ps at any corner or in either mode. The top's skew, formerly open with the insertion delay, is closed in R13 (26.9 ps against 53.4 ps in R12). The partition's clock routing passes in R13 (0 of 2,863 trunk segments outside their cells).
+In R15 no pin of the top's tree is over 60 ps at any corner or in either mode, the top's skew is 26.9 ps, and the partition's clock routing passes (0 of 2,863 trunk segments outside their cells).

@@ -257,6 +257,8 @@ The floorplan counts 3,420 um2 of standard cells, with every flop as its scan tw
      - 358.8 x 227.4
      - 81,600
 
+The partition's die-area goal (12,615 to 12,845 um2) holds the outline to the 54% row within 0.5 points either side, so the routed partition is held to 53.5% to 54.5%. The placed partition already holds the taps and the port and repair buffers, and the clock tree, hold and ECO buffers add 1.1 points after it (52.62% placed and 53.70% routed in release run R15). The placed partition is therefore held to 54% less 1.1 points within the same 0.5 points, 52.4% to 53.4%. A change of the ``utilization`` setting by more than about 1% of its value takes the placed figure out of that band.
+
 The top's width is the 52 um west strip, two partitions, one 10 um plain channel and the 12 um east strip, and its height is two partitions and the 45 um spine, with a 1.08 um margin on every side. The ratio stays at 1.58.
 
 Top
@@ -452,7 +454,7 @@ The interface note is the specification that the testbench and the reference mod
 
 Mutants that no legal stimulus reaches are listed here rather than hidden. Two partition mutants survive the testbench: a lost reset on ``sum_valid`` and one on ``partial_valid``. Without its reset, such a bit can keep a stale valid for one edge at the partition's first reset edge, and the result reaches the top's east register at edge a+2 at the latest, while the top is still in reset (its reset lasts at least 4 edges). Only a reset shorter than the specified minimum would show them.
 
-Checks that ``signoff`` does not make are scripts in ``checks/``, run by ``make signoff``: a scan shift simulation through every chain of the final netlists, a four-state Icarus simulation in which no control output is unknown after reset, flat timing of both netlists in OpenSTA, the clock-routing report of each level, clock transition at every pin of the tree, and the layout targets (partition utilization, plain channel width, SLVT share, skew, insertion delay and the sum of the levels' IR drops).
+Checks that ``signoff`` does not make are scripts in ``checks/``, run by ``make signoff``: the floorplan and scan check of the placed partition, a scan shift simulation through every chain of the final netlists, a four-state Icarus simulation in which no control output is unknown after reset, flat timing of both netlists in OpenSTA (setup at SS, hold at SS and FF, in both modes), the clock-routing report of each level, clock transition at every pin of the tree, and the layout targets (partition utilization, plain channel width, SLVT share, skew, insertion delay and the sum of the levels' IR drops).
 
 RTL freeze
 ----------

@@ -820,3 +820,36 @@ One row per run that decided something. Slack is setup at SS with the automotive
      - 0 (DRC and LVS pass)
      - 14,262 (5.4% SLVT)
      - ``r14_release.rst``
+   * - A3
+     - ktex_pixel, ktex_top
+     - d1a71ec, by hand outside CI: the partition placed with ``utilization`` 0.46 and as committed, and R15's top without its hold buffers
+     - the tightened checks on bad inputs: placed utilization 48.01% fails (old check passed it), routed utilization fails on placed partitions at 48.01% and 52.62%, flat hold at SS fails at -53.9 ps with every pin annotated
+     - not run
+     - not run
+     - -53.9 (SS, flat, bad input)
+     - not run
+     - not run
+     - not run
+     - ``a3_utilization_and_hold_checks.rst``
+   * - R15 (partition)
+     - ktex_pixel
+     - 42db547 (tightened utilization and hold checks), ``make -j2 signoff`` in a clean clone, eight threads a stage
+     - synthesis to ``SIGNOFF PASS`` with the record passing; placed utilization 52.62%, routed 53.70%; every figure equal to R13's
+     - +16.1
+     - 0
+     - +6.3 (FF), +15.7 (SS)
+     - none
+     - 0 (DRC and LVS pass)
+     - 31,771 (2.1% SLVT)
+     - ``r15_release.rst``
+   * - R15 (top)
+     - ktex_top
+     - 42db547, same run
+     - floorplan to ``SIGNOFF PASS`` with the record passing; flat hold +21.4 ps at SS and +5.4 ps at FF; pictures, sign-off figures and own-check figures equal to R13's (clock routing 1,556 of 4,270 and insertion 423.2 ps fail); hand-off manifests name 42db547 without ``-dirty``
+     - +14.7
+     - 0
+     - +6.0 (FF), +21.4 (SS)
+     - none
+     - 0 (DRC and LVS pass)
+     - 14,262 (5.4% SLVT)
+     - ``r15_release.rst``

@@ -4,39 +4,41 @@ Kimball-TEX is the palette texture sampler of an instrument-cluster GPU, built f
 
 ![ktex_top after routing, the four partitions and the store pairs on the west edge](doc/img/ktex_top_routed.png)
 
-**Status: release 1.0 (commit f51235e, release run R13). Both levels give `SIGNOFF PASS`, but the design is not signed off, because the top's clock routing and the clock insertion delay stay open.** Release run R13 (`make -j2 signoff` from a clean clone of f51235e, untouched to its end, runs/r13_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and the top `ktex_top` in both modes, against the record renewed from release run R12. Flat timing, scan shift, the reset check, the layout targets, the IR sum, clock transition at every tree pin of both levels at every corner and mode (top worst 57.4 ps at SS, none over 60 ps), the partition's clock routing (0 of 2,863 trunk segments outside their cells), the skew of every level (top 26.9 ps, partitions 29.9 ps) and the store macros' designed clock lead (59.3 to 61.9 ps against 60 within 6) pass in R13. The top's skew passes since f51235e, whose first ECO round swaps 35 early-branch clock cells from SLVT to their same-footprint LVT twins (trial X31, runs/x31_top_skew_swap.rst; R12: 53.4 ps). Two own checks fail, so `make signoff` exits 2. The top's clock-routing report keeps 1,556 of 4,270 segments outside their cells after four attempts at routing the top's trunks first (X18, X26, X27, X33). The insertion delay is 423.2 ps against 350 ps, about 165 ps at the top and 258 ps inside the partition, after one attempt at the partition's levels (X19). Both stay in [signoff/pending](signoff/pending) with their figures and causes. After f51235e the build writes its layout pictures under `build/img` instead of `doc/img` (21bbe75), and the other commits change documents, run records, comments and the rows of signoff/pending. Release run R14 (`make -j2 signoff` in a clean clone of 831dc7e, runs/r14_release.rst) gave R13's results exactly, with the same final DEF and netlist, sign-off figures and own-check lines, and its hand-off manifests name 831dc7e without a `-dirty` mark. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze").
+**Status: commit 42db547, release run R15. Both levels give `SIGNOFF PASS`, but the design is not signed off, because the top's clock routing and the clock insertion delay stay open.** Release run R15 (`make -j2 signoff` from a clean clone of 42db547, untouched to its end, runs/r15_release.rst) gives `SIGNOFF PASS` for the partition `ktex_pixel` and the top `ktex_top` in both modes. The floorplan check of the placed partition (52.62% against 52.4% to 53.4%), flat timing (setup at SS, hold at SS and FF, in both modes), scan shift, the reset check, the layout targets (routed partition 53.70% against 53.5% to 54.5%), the IR sum, clock transition at every tree pin of both levels at every corner and mode (top worst 57.4 ps at SS), the partition's clock routing (0 of 2,863 trunk segments outside their cells), the skew of every level (top 26.9 ps, partitions 29.9 ps) and the store macros' designed clock lead (59.3 to 61.9 ps against 60 within 6) pass. Two own checks fail, so `make signoff` exits 2. The top's clock-routing report keeps 1,556 of 4,270 segments outside their cells after four attempts at routing the top's trunks first (X18, X26, X27, X33). The insertion delay is 423.2 ps against 350 ps, about 165 ps at the top and 258 ps inside the partition, after one attempt at the partition's levels (X19). Both stay in [signoff/pending](signoff/pending) with their figures and causes. R15 builds the layout of release 1.0 (commit f51235e, release run R13): the routed pictures of both levels are identical, and every sign-off figure and own-check figure that both runs report is R13's. RTL freeze is declared at commit 3c657c2 (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
 | target | limit | ktex_pixel | ktex_top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | R13 |
-| setup slack at SS, sign-off extraction | >= 0 | +16.1 ps | +14.7 ps | R13 |
-| hold slack at FF, sign-off extraction | >= 0 | +6.3 ps | +6.0 ps | R13 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | R15 |
+| setup slack at SS, sign-off extraction | >= 0 | +16.1 ps | +14.7 ps | R15 |
+| hold slack at SS, sign-off extraction | >= 0 | +15.7 ps | +21.4 ps | R15 |
+| hold slack at FF, sign-off extraction | >= 0 | +6.3 ps | +6.0 ps | R15 |
 | setup slack after placement | >= -45 ps | +78.1 ps | +93.4 ps | R4 |
-| max transition, data | 90 ps | no pin over | no pin over | R13 |
-| clock transition at every tree pin, all corners and modes | 60 ps | 50.1 ps at SS | 57.4 ps at SS, none over at any corner or mode | R13, own check |
-| clock skew among the balanced sinks of a level | 30 ps | 29.9 ps flat | 26.9 ps flat (R12: 53.4 ps) | R13, own check |
-| store macros' designed clock lead | 60 ps within 6 ps | | 59.3 to 61.9 ps flat | R13, own check |
-| insertion delay, top port to any register | 350 ps | | 423.2 ps flat | R13, own check; X19 |
-| clock trunks on M5-M6 / M6-M7 | no exception | 0 of 2,863 segments | 1,556 of 4,270 segments (X33: strays pass at 17, on the clk port and the store's delay chains, full route stopped) | R13, own check; X33 |
-| cells | 40,000 / 24,000 | 31,771 routed, 28,230 synthesized | 14,262 routed, 6,659 synthesized | R13 |
-| SLVT share | <= 28% | 2.1% | 5.4% | R13, own check |
-| partition utilization | 54% | 53.7% | | R13, own check |
-| die area (outline goal) | 12,615-12,845 / 80,855-82,360 um2 | 12,831 um2 | 82,101 um2 | R13 |
-| plain channels at the top | <= 12 um | | 11.958 um | R13, own check |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.78% | 1.42% VDD, 1.77% VSS; 2.55% VSS with the partition | R13 |
-| power at the workload (estimate) | | 53.3 mW | 255.82 mW with the partitions | R13 |
-| DRC and LVS | clean | clean | clean | R13 |
-| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R13, own check |
-| flat timing across the hierarchy | >= 0 | | setup +15.4 ps at SS, hold +5.4 ps at FF, both modes | R13, own check |
-| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R13 bench |
-| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R13 bench |
-| coverage of lines and branches | 90% | 100% | 100% | R13 |
-| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R13 |
+| max transition, data | 90 ps | no pin over | no pin over | R15 |
+| clock transition at every tree pin, all corners and modes | 60 ps | 50.1 ps at SS | 57.4 ps at SS, none over at any corner or mode | R15, own check |
+| clock skew among the balanced sinks of a level | 30 ps | 29.9 ps flat | 26.9 ps flat | R15, own check |
+| store macros' designed clock lead | 60 ps within 6 ps | | 59.3 to 61.9 ps flat | R15, own check |
+| insertion delay, top port to any register | 350 ps | | 423.2 ps flat | R15, own check; X19 |
+| clock trunks on M5-M6 / M6-M7 | no exception | 0 of 2,863 segments | 1,556 of 4,270 segments (X33: strays pass at 17, on the clk port and the store's delay chains, full route stopped) | R15, own check; X33 |
+| cells | 40,000 / 24,000 | 31,771 routed, 28,230 synthesized | 14,262 routed, 6,659 synthesized | R15 |
+| SLVT share | <= 28% | 2.1% | 5.4% | R15, own check |
+| partition utilization, routed | 53.5% to 54.5% | 53.70% | | R15, own check |
+| partition utilization, placed | 52.4% to 53.4% | 52.62% | | R15, own check |
+| die area (outline goal) | 12,615-12,845 / 80,855-82,360 um2 | 12,831 um2 | 82,101 um2 | R15 |
+| plain channels at the top | <= 12 um | | 11.958 um | R15, own check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.78% | 1.42% VDD, 1.77% VSS; 2.55% VSS with the partition | R15 |
+| power at the workload (estimate) | | 53.3 mW | 255.82 mW with the partitions | R15 |
+| DRC and LVS | clean | clean | clean | R15 |
+| scan shift through every chain | pass | 4 chains pass | 20 chains pass | R15, own check |
+| flat timing across the hierarchy | >= 0 | | setup +15.4 ps at SS, hold +21.4 ps at SS and +5.4 ps at FF, both modes | R15, own check |
+| latency | <= 13 cycles, equal for every quad | 12, spread 0 | | R15 bench |
+| throughput | 1 quad a cycle | 1,000 quads per 1,000 cycles | | R15 bench |
+| coverage of lines and branches | 90% | 100% | 100% | R15 |
+| mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | 100% / 100% | R15 |
 | macros | 36 | 8 each | 4 + 4 x 8 | |
 
-R13 is `make -j2 signoff` in a fresh clone of f51235e, untouched from synthesis to the own checks; R12 (4ab0e75) is the release run before it. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The routed pictures are R13's for the top and R12's for the partition, which R13 and R14 rebuilt byte for byte. After a release build, `make pictures` copies the build's pictures from `build/img` to `doc/img` for a commit.
+R15 is `make -j2 signoff` in a fresh clone of 42db547, untouched from synthesis to the own checks. The other runs behind the figures are in [runs/index.rst](runs/index.rst). "Own check" marks the project's scripts in `checks/`, which cover what `signoff` does not measure. Figures on paths into the SRAMs rest on their typical-only timing views and are estimates. The routed pictures are R15's. After a release build, `make pictures` copies the build's pictures from `build/img` to `doc/img` for a commit. The trial patches in `runs/` are not part of the flow and apply at the commits that their first lines name (`x30_top_early_leaves.patch` at 7ed6662, `x33_chain_stop_rule.patch` at ac30e76).
 
 ## Tools
 
@@ -50,7 +52,7 @@ The project needs the installed `signoff` command (the project's sign-off, confi
 
 It runs `make ci` in about 9 minutes: the reference model's own checks, `signoff run --only lock,design,bench` at both levels, mutants and coverage at both levels, the partition's flow through placement, `signoff run --early` on both levels (the top with views of the placed partition), and the floorplan and scan check on the placed partition.
 
-`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R13, at eight threads a stage, the partition went from synthesis to its views in 49 minutes and its sign-off took 13; the top's route stage took 32 minutes, its ECO rounds 56, its sign-off 40 and the own checks 10, 3 hours 23 minutes in all. `make handoff` (also `make views`) collects the hand-off views of both levels under `build/handoff/<level>/` after `make signoff`: the routed database, GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at SS and FF from sign-off's extraction and at TT from the flow's own, the SDC of both modes with the automotive set-up that they source, and the level's clock-routing report. Each folder's `manifest.csv` gives every file's size, SHA-256, the stage that made it and the checkout's commit, and the top's also names the partition views that it was built on. The target builds nothing, and a missing or empty view, or a report or extraction older than its final database, fails it with the file named. The SDC of both levels source `/opt/signoff/sdc.tcl` from the installed `signoff` command, so a reader of the hand-off SDC needs that install. doc/integration.rst gives the chip team the outline, pins, clock, reset, port budgets, power, scan and what the views leave out.
+`make signoff` rebuilds both levels to GDS, runs `signoff` on each and then the project's own checks (`make checks`), and fails unless both levels give SIGNOFF PASS and every own check passes. In R15, at eight threads a stage, the partition went from synthesis to its views in 29 minutes and its sign-off took 8. The top's floorplan to route took 29 minutes, its ECO rounds, GDS and views 38, its sign-off 25 and the own checks 6, 2 hours 4 minutes in all. `make handoff` (also `make views`) collects the hand-off views of both levels under `build/handoff/<level>/` after `make signoff`: the routed database, GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at SS and FF from sign-off's extraction and at TT from the flow's own, the SDC of both modes with the automotive set-up that they source, and the level's clock-routing report. Each folder's `manifest.csv` gives every file's size, SHA-256, the stage that made it and the checkout's commit, and the top's also names the partition views that it was built on. The target builds nothing, and a missing or empty view, or a report or extraction older than its final database, fails it with the file named. The SDC of both levels source `/opt/signoff/sdc.tcl` from the installed `signoff` command, so a reader of the hand-off SDC needs that install. doc/integration.rst gives the chip team the outline, pins, clock, reset, port budgets, power, scan and what the views leave out.
 
 ## Layout of the repository
 
